@@ -1,0 +1,363 @@
+Narrowband interference canceller: plan and specification
+==========================================================
+
+The canceller sits between the echo and NEXT canceller and the equalizer of a
+dual-port 10GBASE-T receiver. Radio ingress lands on each wire pair as a few
+strong tones. We cancel it per pair with a cascade of tracking notches followed
+by a short adaptive FIR that removes the intersymbol interference the notches
+add. Eight identical tiles, one per pair, sit on a switched rail. An always-on
+top keeps a latency-matched bypass per pair, a 32-point FFT that scans the pairs
+for tones and seeds the notches, the power sequencer and an AXI4-Lite register
+file.
+
+The kit is ASAP7. Every level is timed at SS 0.63 V 100 C with 5% OCV, hold also
+at FF 0.77 V 0 C. All storage is in flops.
+
+Levels
+------
+
+=============  ==========  =====================  ===========================
+level          module      instances              planned cells
+=============  ==========  =====================  ===========================
+tile           nbic_tile   u_tile0 to u_tile7     25,000 at ``NOTCHES`` = 3
+top            nbic_top                           20,000 of its own
+=============  ==========  =====================  ===========================
+
+``NOTCHES`` is set in ``nbic_pkg`` and the tile is instantiated without a
+parameter override. Pair p is served by ``u_tile<p>``.
+
+Timing modes are ``func``, ``bypass`` (top only, tiles off and clamped),
+``shift`` (scan shift at 100 MHz) and ``capture`` (at-speed capture, launch off
+shift).
+
+Clocks and resets
+-----------------
+
+=========  =======  ==========================================================
+clock      period   notes
+=========  =======  ==========================================================
+clk        1.25 ns  symbol clock, 800 MHz, from the 800 MBd line rate
+reg_clk    2.5 ns   register clock, synchronous 2:1, its rising edges coincide
+                    with every other rising edge of ``clk``
+=========  =======  ==========================================================
+
+In ``shift`` both clocks run at 10 ns from the tester. Uncertainty is 40 ps for
+setup and 8 ps for hold in every mode. Paths between ``clk`` and ``reg_clk`` are
+ordinary synchronous paths timed on the 1.25 ns edge pair. There is no
+multicycle path, so at-speed capture tests every path in one period
+(At-speed Testing of SOC ICs, section 3.1).
+
+``rst_n`` (symbol domain) and ``reg_rst_n`` (register domain) are asynchronous,
+active-low pins. Each passes a two-flop synchronizer clocked in its own domain.
+Every other flop has a synchronous reset, because ASAP7 scan flops have no
+asynchronous reset. ``tile_rail_good`` is asynchronous and passes a two-flop
+synchronizer on ``clk`` that has no reset, so that a reset never fakes a low
+rail-good. The tile reset is synchronous to ``clk`` and comes from the
+sequencer.
+
+A reset of one domain alone does the following.
+
+* ``rst_n`` alone clears the sample path, the bypass lines, the FFT and the
+  sequencer. The sequencer restarts in OFF with the tiles clamped, in bypass and
+  in reset, and with ``tile_rail_en`` low. Register contents survive.
+* ``reg_rst_n`` alone returns the registers to their defaults. The symbol
+  domain keeps running on the defaults it retimes. The power request returns
+  to 0 and the sequencer treats that like a write of 0.
+* While either synchronized reset is asserted, ``s_axil_awready``,
+  ``s_axil_wready`` and ``s_axil_arready`` are low, and no response is pending
+  once the reset ends. A sample with valid high is dropped while ``rst_n`` is
+  asserted, and every ``out_valid`` stays low.
+
+Number formats
+--------------
+
+All data words are two's complement integers. The weight of the LSB is given
+relative to full scale 1.0.
+
+=================  ======  ==========  =======================================
+signal             bits    LSB         notes
+=================  ======  ==========  =======================================
+in_data            12      2^-11       sample from the echo and NEXT canceller
+out_data           14      2^-13       two fraction bits beyond the input
+err_data           8       2^-11       slicer input minus decision, saturated
+section word x, y  16      2^-13       notch input and output, saturated
+notch state s      20      2^-13       saturated
+notch term t       22      2^-13
+coefficient a      18      2^-16       held in [-131071, 131071]
+loop coefficient   14      2^-12       b = (a - (a >>> k)) >>> 4
+gradient g         10      2^-5        g = sat10(s[n-1] >>> 8)
+FIR input u        16      2^-13       output of the last section
+FIR regressor gu   10      2^-7        gu = sat10(u >>> 6)
+FIR weight w       16      2^-14
+=================  ======  ==========  =======================================
+
+``>>>`` is an arithmetic shift (floor). ``satN`` clamps to the N-bit signed
+range. ``round(p, m)`` is ``(p + 2^(m-1)) >>> m`` for m > 0 and p for m = 0.
+
+The output scale is the same in the tile and in the bypass: an input of 100
+leaves as 400. The error's LSB is four output LSBs, so a PAM16 half spacing of
+64 input LSBs is 64 error LSBs and 256 output LSBs.
+
+Tile datapath
+-------------
+
+Notch section
+~~~~~~~~~~~~~
+
+Section i (0 to ``NOTCHES``-1) is a second-order constrained notch
+
+    H(z) = (1 + a z^-1 + z^-2) / (1 + rho a z^-1 + rho^2 z^-2),
+    rho = 1 - 2^-k,  k = cfg_k + 2  (2 to 5).
+
+Section 0 takes ``x = in_data * 4``, section i > 0 takes the output of section
+i - 1. For the n-th valid sample of the section
+
+    r2[n] = s[n-2] - (s[n-2] >>> (k-1)) + (s[n-2] >>> (2k))
+    t[n]  = x[n] - r2[n]
+    s[n]  = sat20(t[n] - ((b * s[n-1]) >>> 12))
+    y[n]  = sat16(s[n] + ((a * s[n-1]) >>> 16) + s[n-2])
+
+where b and a are the values the coefficient registers hold in the cycle in
+which s[n] is computed. A section takes three cycles (t, s, y). s[n] closes in
+one cycle, so we precompute t one cycle ahead and fold it into the multiplier
+of the loop. The loop state s[n-1], s[n-2] advances only on valid samples, so a
+bubble neither advances nor disturbs the recursion.
+
+A section is active once a seed with its valid bit has been loaded. An inactive
+section passes x unchanged (y = x) at the same latency, holds its state at zero
+and does not track. Reset makes every section inactive with a = 0.
+
+Frequency tracking
+~~~~~~~~~~~~~~~~~~
+
+The slicer error e is the slicer input minus the decision. For the error of
+sample n, section i updates
+
+    a = clamp(a - round(e[n] * g_i[n], cfg_mu)),   g_i[n] = sat10(s_i[n-1] >>> 8)
+
+and the loop coefficient follows one cycle later, ``b = (a - (a >>> k)) >>> 4``.
+The update happens only if the section is active, ``cfg_track`` is set, the
+error is valid and sample n was valid. The clamp keeps a in [-131071, 131071],
+inside (-2, 2).
+
+ISI equalizer
+~~~~~~~~~~~~~
+
+An 8-tap FIR with a fixed unit cursor at tap 0 follows the last section, since
+the notch tail is post-cursor:
+
+    z[n]   = u[n] * 2^14 + sum(w_j * U_j, j = 1 to 7)
+    out[n] = sat14((z[n] + 2^13) >>> 14)
+    w_j    = sat16(w_j - round(e[n] * gu[n-j], cfg_fir_mu + 4))
+
+U_j is the FIR tap line, u of the j-th previous valid sample. The tap line
+advances only on valid samples. The w used for sample n are the values held
+when its products are formed. The update happens only if ``cfg_adapt`` is set,
+the error is valid and sample n was valid. Reset clears every w_j.
+
+Gradient alignment
+~~~~~~~~~~~~~~~~~~
+
+The pipeline never stalls, so every latency is a fixed number of cycles and
+the error of a sample returns a fixed number of cycles after the sample. The
+gradient delay line writes one row per cycle, holding for each section g_i
+with the valid bit of the sample that enters the section's s register in that
+cycle, and the FIR word gu of the sample that leaves the last section
+(zero when that sample is not valid).
+
+The external loop delay D (``cfg_delay``, 0 to 31) is the number of cycles
+from the cycle in which a sample leaves on ``pairP_out_data`` to the cycle in
+which its error is presented on ``pairP_err_data``. With the error captured in
+the tile's error register at edge E, the rows read are
+
+=======================  ==========================================
+word                     row written at edge
+=======================  ==========================================
+g_i of section i         E - (8 + 3 (NOTCHES - 1 - i) + D)
+gu[n], valid of sample   E - (7 + D)
+gu[n-j], j = 1 to 7      E - (7 + D + j)
+=======================  ==========================================
+
+At ``NOTCHES`` = 3 the deepest read is 45 rows, so the line holds 64 rows.
+
+Latency
+~~~~~~~
+
+Counted in cycles from the top's ports, with ``NOTCHES`` = 3:
+
+============================================  ======  ========================================  ======
+sample path                                   cycles  error path                                cycles
+============================================  ======  ========================================  ======
+top input register                            1       top error register                        1
+tile input register                           1       tile error register                       1
+notch sections, 3 each                        9       error times gradient                      2
+FIR products, sum, rounding                   3       step scale and accumulate (a, w)          1
+tile output register                          1       loop coefficient register (b)             1
+clamp, output select, top output register     1
+total, limit 18                               16      total, limit 8                            6
+============================================  ======  ========================================  ======
+
+A sample presented on ``pairP_in_data`` in cycle c leaves on
+``pairP_out_data`` in cycle c + 16. An error captured by the tile's error
+register at edge E changes ``coef_a`` at edge E + 3 and b at edge E + 4. At the
+tile's own ports the sample latency is 3 ``NOTCHES`` + 5 = 14 cycles and an
+error on ``err_data`` in cycle c changes ``coef_a`` after the edge that ends
+cycle c + 3.
+
+``out_data`` is zero in every cycle in which ``out_valid`` is low, at the tile
+and at the top.
+
+Seeds
+~~~~~
+
+A seed is an 18-bit a with a valid bit, for each section. On ``seed_load``
+every section takes its seed: a valid seed loads a and makes the section
+active, an invalid one makes it inactive. A seed load in the same cycle as a
+tracking update wins. Seeds load at tile start-up and on a register command,
+never on their own while a notch is tracking.
+
+Top
+---
+
+Pair slice
+~~~~~~~~~~
+
+``pair_bypass`` holds the pair's port registers, a bypass delay line of the
+tile's own latency (14 stages at ``NOTCHES`` = 3), the clamps on every tile
+output, the output select and the pair's configuration retimed from
+``reg_clk`` to ``clk``. The bypass output is ``in_data * 4``, the same scale
+as the tile's. The top error register drives the tile's error port directly,
+and the tile's output passes only the clamp and the select before the top
+output register. With the notches inactive and the FIR weights zero the tile
+and the bypass give identical outputs, so a switch in either direction neither
+repeats nor drops a sample.
+
+Ingress scanner
+~~~~~~~~~~~~~~~
+
+``ingress_fft`` takes the valid samples of one pair from the top input
+registers, runs a radix-2^2 single-path delay feedback FFT of 32 points at one
+sample per cycle, and accumulates the power of bins 0 to 16 over
+2^``FRAMES_LOG2`` frames of 32 valid samples. The FFT advances only on valid
+samples of the selected pair. After the last frame it picks the peaks, writes
+the pair's seeds into the seed table and moves to the next pair, 0 to 7 in
+turn. It keeps scanning while the tiles are off, so seeds are ready when they
+come back.
+
+The input is real, so bins 17 to 31 mirror bins 1 to 15. With P_k the
+accumulated power of bin k and the mirror neighbours P_-1 = P_1 and
+P_17 = P_15, the peak pick is:
+
+* A candidate is a bin k in 0 to 16 with P_k > P_(k-1) and P_k >= P_(k+1).
+* The ``NOTCHES`` largest candidates are taken, largest first, ties to the
+  lower bin, skipping a candidate next to a bin already taken.
+* A taken bin gives a valid seed only if 32 P_k >= 2^``THRESHOLD`` times the
+  sum of P over all 32 bins (P_0 + 2 (P_1 + ... + P_15) + P_16). Notches left
+  over get an invalid seed with a = 0.
+* The seed lies on a quarter-bin grid q = 4k + d. With P_s the larger
+  neighbour (toward the lower bin on a tie), d is 2 toward it if 4 P_s >= P_k,
+  1 toward it if 32 P_s >= P_k, else 0. q is then clamped to 1 to 63, so bins
+  0 and 16 seed at 0.25 and 15.75, inside the tracker's range.
+* The seed is a = round(-2 cos(2 pi q / 128) 2^16), from a constant table.
+
+The exact FFT arithmetic (widths, rounding, twiddles) is given in
+`FFT arithmetic`_ below.
+
+Power sequencer
+~~~~~~~~~~~~~~~
+
+States are OFF, RAMP, RESET, WARM, ON and DRAIN. The outputs are registered:
+``tile_rail_en``, the clamp enable, the tile reset, the bypass select and the
+start-up seed load.
+
+==========  ===========  =======  ======  ========  ==========================================
+state       rail_en      clamp    tile    output    leaves when
+                                  reset
+==========  ===========  =======  ======  ========  ==========================================
+OFF         0            on       on      bypass    power request set, rail-good seen low
+                                                    since OFF was entered, no fault held
+RAMP        1            on       on      bypass    synchronized rail-good high
+RESET       1            on       on      bypass    RESET_CYCLES cycles have passed
+WARM        1            off      off     bypass    FILL_CYCLES cycles have passed
+ON          1            off      off     tile      power request clear
+DRAIN       1, then 0    on       on      bypass    after the fixed steps below
+==========  ===========  =======  ======  ========  ==========================================
+
+* WARM releases the clamps in its first cycle and the tile reset in its
+  second, and pulses the seed load of every pair in its fourth.
+* DRAIN selects the bypass in its first cycle, clamps in its second, asserts
+  the tile reset in its third and drops ``tile_rail_en`` in its fourth, then
+  goes to OFF.
+* A synchronized rail-good that is low in RESET, WARM, ON or DRAIN selects the
+  bypass and clamps at once, asserts the tile reset, drops ``tile_rail_en``,
+  sets the RAIL_FAULT bit and goes to OFF. The fault is held: OFF is not left
+  until software has cleared the power request, even if the request is set
+  again later.
+* A power request that changes during a power-up is acted on once ON is
+  reached, and one that changes during DRAIN once OFF is reached.
+* With ``test_mode`` set the outputs are overridden: clamps open,
+  ``tile_rail_en`` high, bypass selected, and the tile reset follows the
+  synchronized ``rst_n``. Tile scan chains pass the clamps, so this lets them
+  shift from the reset state.
+
+Register file
+~~~~~~~~~~~~~
+
+``axil_regs`` is an AXI4-Lite slave on ``reg_clk`` with 32-bit data and a
+12-bit address. The registers are listed in ``doc/interface.rst``. The pair
+configuration and the command strobes are retimed onto ``clk`` in the pair
+slices, so every tile port is on ``clk``.
+
+Floorplan
+---------
+
+* Die near 2:1, derived from the tiles, the spine and the channels. The tile
+  outline follows from 57% utilization of its placed cells. First estimate
+  80 x 75.06 um (278 rows) and a die of 370 x 190 um, restated after the first
+  synthesis. The tile height is an even number of 0.27 um rows, so mirrored
+  copies keep their rails.
+* A horizontal always-on spine about 20 um tall runs the full width, with four
+  tiles above and four below. Channels between tiles and at the die edges are
+  10 um, at most 12 um, and hold only always-on rows for repeaters.
+* Column c (0 to 3, west to east) holds pair 2c below the spine (R0, pins on
+  its north edge) and pair 2c+1 above it (MX, pins on its south edge), so every
+  tile's buses and clock pin face the spine.
+* The spine beside column c holds the two pair slices. The FFT sits at the
+  spine's centre, and the register file, sequencer, synchronizers and
+  scan-enable registers at its west end.
+* South pins reach the spine through the channels beside their column on M5,
+  or over the south tiles on M7. Each input is buffered at its pin.
+
+Clock, scan and power
+---------------------
+
+* ``clk`` enters at the west end on the spine's centre line. The top builds a
+  trunk along the spine to its registers and the eight tile clock pins, and
+  balances the tile pins earlier by the insertion delay that the tile's timing
+  views give. ``reg_clk`` gets a small tree at the west end, balanced to
+  ``clk`` at the crossing registers.
+* ``scan_en_aon`` and ``scan_en_tile`` each pass a non-scan pipeline register
+  on ``clk`` (one for the top and one beside each tile) and then a buffer tree,
+  so that launch-off-shift capture meets 1.25 ns (At-speed Testing of SOC
+  ICs, section 3.5). Clock gates take their domain's scan enable as test
+  enable.
+* Each tile has 4 chains. Top chain k of ``scan_tile_*`` runs through chain
+  k mod 4 of the south tile, then of the north tile, of column k div 4. The 4
+  always-on chains never mix ``clk`` and ``reg_clk`` registers, and no chain
+  ends on a synchronizer's first stage. Chains stay inside one power domain
+  (the report on scan stitching for at-speed coverage, chapter 4).
+* Supplies are ``VDD`` (always-on), ``VDD_TILE`` (switched off-chip) and
+  ``VSS`` (shared). The UPF has ``PD_AON`` and ``PD_TILE``. Tile outputs are
+  clamped in the spine by ``iso_and`` (safe 0) cells. There are no level
+  shifters and no retention.
+
+Budgets
+-------
+
+* Timing: the trial netlist is placed with WNS at SS, OCV, uncertainty, scan
+  flops and clock gates within 62 ps (5%) of 1.25 ns. Before detailed routing
+  we want placed WNS of 0 or better with an estimated propagated clock.
+* IR: 3% at SS and 1.25 times the peak workload is 2.4% at the workload,
+  shared as 0.3% in the tile and 2.1% at the top.
+* SLVT at most 35% of the cells at each level. Signal routing tops out at M5
+  in the tile and M7 at the top.
