@@ -91,6 +91,13 @@ scan_in, scan_out        in,  4        scan chains
                          out
 =======================  ===  =======  =============================================
 
+At the tile's ports, a sample on ``in_data`` in cycle c leaves on
+``out_data`` in cycle c + 14, and an error on ``err_data`` in cycle c changes
+``coef_a`` in cycle c + 4. A ``seed_load`` in cycle c changes ``coef_a`` and
+``coef_active`` in cycle c + 2. A low ``rst_n`` acts one edge after it is
+sampled, and a sample presented in the first cycle with ``rst_n`` high is
+dropped. ``test_mode`` is not used inside the tile yet.
+
 Registers
 ---------
 
@@ -110,7 +117,7 @@ address  name        access  fields (default)
                              [5] FAULT_HELD
 0x00C    FAULT       W1C     [0] RAIL_FAULT (0)
 0x010    SEQ_TIMING  RW      [7:0] RESET_CYCLES (16), [15:8] FILL_CYCLES (24)
-0x014    SCAN_CTRL   RW      [0] SCAN_EN (1), [3:1] FRAMES_LOG2 (4), [7:4] THRESHOLD (3)
+0x014    FFT_CTRL    RW      [0] RUN (1), [3:1] FRAMES_LOG2 (4), [7:4] THRESHOLD (3)
 0x018    SEED_CMD    WO      [7:0] load the seeds of pair p into its tile, reads zero
 =======  ==========  ======  ==========================================================
 

@@ -125,7 +125,8 @@ bubble neither advances nor disturbs the recursion.
 
 A section is active once a seed with its valid bit has been loaded. An inactive
 section passes x unchanged (y = x) at the same latency, holds its state at zero
-and does not track. Reset makes every section inactive with a = 0.
+and does not track. A sample is filtered if the section is active in the cycle
+in which its s is computed. Reset makes every section inactive with a = 0.
 
 Frequency tracking
 ~~~~~~~~~~~~~~~~~~
@@ -133,7 +134,14 @@ Frequency tracking
 The slicer error e is the slicer input minus the decision. For the error of
 sample n, section i updates
 
-    a = clamp(a - round(e[n] * g_i[n], cfg_mu)),   g_i[n] = sat10(s_i[n-1] >>> 8)
+    a = clamp(a - round(e[n] * g_i[n], cfg_mu + v)),   g_i[n] = sat10(s_i[n-1] >>> 8)
+
+where v is 3 if \|a\| >= 130048, 2 if \|a\| >= 126976, 1 if \|a\| >= 114688 and 0
+otherwise, taken from the a held when the update is accumulated. The loop gain
+of the update rises as 1/sin^2 of the notch frequency toward the band edges,
+and with the update delay a strong tone within about a bin of an edge would
+otherwise make a oscillate. v is 1 outside bins 2.57 to 13.43, 2 outside 1.28
+to 14.72 and 3 outside 0.64 to 15.36.
 
 and the loop coefficient follows one cycle later, ``b = (a - (a >>> k)) >>> 4``.
 The update happens only if the section is active, ``cfg_track`` is set, the
@@ -150,9 +158,18 @@ the notch tail is post-cursor:
     out[n] = sat14((z[n] + 2^13) >>> 14)
     w_j    = sat16(w_j - round(e[n] * gu[n-j], cfg_fir_mu + 4))
 
+The FIR shortens the notch tail but cannot remove it, since the tail decays
+with a time constant of 2^k samples and the FIR has seven adaptive taps. With
+three notches at k = 4 the tail carries about 19% of the signal power, which
+the equalizer after the canceller must cancel. Its error is what the loops
+see.
+
 U_j is the FIR tap line, u of the j-th previous valid sample. The tap line
 advances only on valid samples. The w used for sample n are the values held
-when its products are formed. The update happens only if ``cfg_adapt`` is set,
+when its products are formed. In the update, gu[n-j] is the word of the
+gradient row written j cycles before the row of gu[n], which is zero if that
+cycle carried no valid sample. After a bubble it therefore differs from the
+tap line for a few samples, which only slows adaptation slightly. The update happens only if ``cfg_adapt`` is set,
 the error is valid and sample n was valid. Reset clears every w_j.
 
 Gradient alignment
@@ -207,12 +224,17 @@ cycle c + 3.
 ``out_data`` is zero in every cycle in which ``out_valid`` is low, at the tile
 and at the top.
 
+The table holds at ``NOTCHES`` = 2 and 3. Four sections of three cycles would
+take the sample path to 19 cycles, so ``NOTCHES`` = 4 would need two-cycle
+sections, which are not built.
+
 Seeds
 ~~~~~
 
 A seed is an 18-bit a with a valid bit, for each section. On ``seed_load``
 every section takes its seed: a valid seed loads a and makes the section
-active, an invalid one makes it inactive. A seed load in the same cycle as a
+active, an invalid one makes it inactive with a = 0. A seed is loaded as
+given, so software seeds must lie in [-131071, 131071]. A seed load in the same cycle as a
 tracking update wins. Seeds load at tile start-up and on a register command,
 never on their own while a notch is tracking.
 
@@ -262,6 +284,72 @@ P_17 = P_15, the peak pick is:
 
 The exact FFT arithmetic (widths, rounding, twiddles) is given in
 `FFT arithmetic`_ below.
+
+FFT arithmetic
+^^^^^^^^^^^^^^
+
+The FFT works on integers from the 12-bit input on. Every butterfly is exact
+and grows one bit, and each of the two twiddle stages rounds and halves the
+scale, so no stage can overflow and nothing saturates. A model written from
+the rules below agrees with the RTL bit for bit.
+
+In each cycle the scanner takes the sample of the pair shown on ``pair`` if
+``run`` and that pair's valid bit are high. Taken samples are counted from
+reset, and every 32 of them form a frame, whichever pair they came from. After
+reset, after a move to the next pair and after any cycle with ``run`` low, the
+scanner accumulates the 2^``FRAMES_LOG2`` frames that follow the next frame
+start, with ``FRAMES_LOG2`` read at that first frame start. A cycle with
+``run`` low takes no sample and discards the frames accumulated so far and any
+peak pick in progress.
+
+Each stage sees a frame as 32 positions i = 0 to 31, in the order in which it
+receives them, and the first stage receives sample n at position n. The
+butterfly of delay D works on the positions i whose bit of weight D is clear:
+
+    u = z[i],  v = z[i + D]
+    z'[i] = u + v,  z'[i + D] = u - v
+
+In stages 2 and 4, v is first multiplied by -j, (re, im) becoming (im, -re),
+when the bit of weight 2D of i is set. Stage 1 carries no imaginary part.
+
+After stages 2 and 4, position i is multiplied by the twiddle W^e = c - j s,
+with i_b standing for bit b of i:
+
+    after stage 2:  e = (i mod 8) (i_4 + 2 i_3)
+    after stage 4:  e = 4 i_0 (i_2 + 2 i_1)
+    c = round(1024 cos(2 pi e / 32)),  s = round(1024 sin(2 pi e / 32))
+    re' = (re c + im s + 1024) >>> 11
+    im' = (im c - re s + 1024) >>> 11
+
+The scaled cosines have no value on a tie, so any rounding to nearest gives
+the same table. Note that the rounding also applies at e = 0, where it halves
+the word.
+
+=======  ================  =====  ============
+stage    operation         delay  output bits
+=======  ================  =====  ============
+1        butterfly         16     13, real
+2        butterfly, -j     8      14
+twiddle  W32, rounding            14
+3        butterfly         4      15
+4        butterfly, -j     2      16
+twiddle  W8, rounding             15
+5        butterfly         1      16
+=======  ================  =====  ============
+
+Position t of stage 5 holds bin k, the bit reversal of t over 5 bits, scaled
+by 1/4 against the plain DFT sum. Only the positions that hold bins 0 to 16
+(t even, and t = 1 for bin 16) are used. Their magnitude stays below 16,387.
+
+The power of a bin in one frame is
+
+    P = (re^2 + im^2) >>> 8
+
+which is below 2^21. The first frame of a pair loads the accumulator and each
+later frame adds to it. The 17 accumulators have 28 bits, which hold 2^7
+frames of the largest power, so they need no saturation. The peak pick works
+on the accumulated values with exact integer comparisons, and the sum of the
+32 bins for the threshold is kept in full (33 bits).
 
 Power sequencer
 ~~~~~~~~~~~~~~~
@@ -350,6 +438,54 @@ Clock, scan and power
   ``VSS`` (shared). The UPF has ``PD_AON`` and ``PD_TILE``. Tile outputs are
   clamped in the spine by ``iso_and`` (safe 0) cells. There are no level
   shifters and no retention.
+
+Tile port budgets
+-----------------
+
+Every tile port is registered inside the tile, and the spine registers each
+signal at the other end, so each port path is one ``clk`` period of 1250 ps
+from register to register, less 40 ps of uncertainty. The tile's clock pins
+are balanced to the spine's registers, so both levels count their share from
+the mean clock arrival at the tile's registers. We estimate each outside path
+at SS with the kit's slow views and the M4 and M5 wire values of the
+platform (about 20 ohm and 0.18 fF per um, so about 110 ps per 185 um behind
+a BUFx4):
+
+* Streams, error, configuration and seeds are launched by registers of the
+  pair slice beside the tile and cross only the spine edge, about 40 um. A
+  flop with its load takes about 70 ps and the wire with one buffer about
+  60 ps, so about 130 ps.
+* ``scan_en`` comes from its own pipeline register beside the tile, and
+  ``scan_in`` from the neighbouring tile's ``scan_out`` through one clamp,
+  about 150 ps with that tile's output path.
+* ``rst_n`` comes from the sequencer at the spine's west end through the
+  ``test_mode`` override and reaches the far column over about 330 um with a
+  fan-out of eight tiles, about 370 ps.
+* ``out_data``, ``out_valid`` and ``scan_out`` pass a clamp (about 25 ps),
+  the output select (about 50 ps) and about 40 um of wire to the top output
+  register (about 60 ps), with 30 ps of setup, so about 165 ps.
+* ``coef_a`` and ``coef_active`` pass a clamp, about 330 um of spine to the
+  register file (about 220 ps) and its read multiplexer (about 150 ps) before
+  the read data register, with setup about 425 ps.
+
+Inside the tile an input needs its buffer and the setup of its port register,
+and an output its clock-to-output time and an output buffer, together under
+300 ps even for the heavily loaded coefficient registers. We therefore give
+the outside 500 ps in each direction, and 700 ps to the two long paths:
+
+=======================================  =========  ============  ==========
+ports                                    outside    budget        tile keeps
+=======================================  =========  ============  ==========
+inputs but ``rst_n``                     150 ps     500 ps        710 ps
+``rst_n``                                370 ps     700 ps        510 ps
+outputs but ``coef_*``                   165 ps     500 ps        710 ps
+``coef_a``, ``coef_active``              425 ps     700 ps        510 ps
+=======================================  =========  ============  ==========
+
+The minimum delays are 0 both ways, so each level holds its own hold margin
+from the mean arrival and takes no credit for the other's clock-to-output
+time. In ``shift`` the same delays stand against a period of 10 ns.
+``test_mode`` is static and held by case analysis in every mode.
 
 Budgets
 -------

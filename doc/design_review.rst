@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed by readers who had only the requirements and the plan,
+each working concrete cases through it. A second round read the plan and the
+requirements again for cases the first had missed. Every finding below is
+either fixed in the plan or stated with the reason it stands. Each serious
+finding has a bench run, a check or a flow run that shows it. Bench runs are
+named by their ``+test=`` argument in ``designs/nbic_top.json``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A unit that stalls on its input valid lets a sample followed by three
+       idle cycles leave at cycle 19, an error update its coefficient at cycle
+       9, and the bypass run three samples ahead of the tile.
+     - serious
+     - The pipeline never stalls. Valid travels with each sample, only
+       recursion state is enabled by valid, and t[n] reads a held s[n-2]
+       after a bubble. Reset overrides every enable and clock gate.
+     - bench ``gaps``: random valid gaps on every pair, output compared with
+       the model at constant latency, bypass switch during gaps
+   * - R2
+     - Mirror bins seed a second notch on one tone, a tone between bins seeds
+       two notches, and bins 0 and 16 seed a = -2 or +2.
+     - serious
+     - Candidates are local maxima of bins 0 to 16, neighbours of a taken bin
+       are skipped, and seeds lie on a quarter-bin grid clamped to 0.25 to
+       15.75.
+     - bench ``seeds``: unequal tones at bins 5, 9 and 13, a tone between
+       bins with a weaker one elsewhere; scanner unit test against the model
+   * - R3
+     - One gradient delay for every section misaligns all but one; for a tone
+       at bin 8 a 6-cycle error reverses the first notch's update.
+     - serious
+     - Each section's gradient and each FIR regressor is read at its own
+       depth, derived from ``NOTCHES``, plus the programmed delay D.
+     - bench ``converge_d0`` and ``converge_d31``: tones across the band,
+       bin 8 included
+   * - R4
+     - Configuration launched on ``reg_clk`` reached ``clk`` flops inside the
+       tile, which does not receive ``reg_clk``.
+     - serious
+     - Configuration and command strobes are retimed onto ``clk`` in the pair
+       slice, so every tile port is on ``clk``.
+     - tile constraints name only ``clk``; the top's crossing and
+       constrained checks
+   * - R5
+     - After reset the clamps are closed, so tile chains shift out a
+       constant, and scanned sequencer flops toggle the clamps while
+       shifting.
+     - serious
+     - ``test_mode`` overrides the sequencer outputs (clamps open, rail
+       request high, tile reset from the synchronized ``rst_n``). Shift and
+       capture set ``test_mode`` by case analysis.
+     - scan shift simulation through every chain from reset (first full
+       pass)
+   * - R6
+     - With ``rst_n`` alone asserted, writes of a seed command or a fault
+       clear completed and were lost.
+     - serious
+     - AXI ready signals are low while either synchronized reset is
+       asserted.
+     - bench ``resets``: each reset alone in mid-traffic, an access in the
+       first cycle after each reset ends
+   * - R7
+     - A power request back on before the board's rail-good has fallen
+       started the tile on the stale rail-good.
+     - serious
+     - OFF is left only after the synchronized rail-good has been seen low.
+       RAMP waits for it to rise.
+     - bench ``power``: rail-good falling 1 us after the request, off-on
+       within that time
+   * - R8
+     - Alternating bumps left two tiles of a row without a switched bump, and
+       a 20% mesh dropped more than the top's share.
+     - serious
+     - Bumps shared out by current with one ``VDD_TILE`` bump over each tile
+       at least, pad-sized feed areas, straps sized by calculation, IR taken
+       at SS, split 0.3% tile and 2.1% top.
+     - top sign-off IR run at SS with the bump map (first full pass)
+   * - R9
+     - The die figures did not add up and 75 um is not an even number of
+       rows.
+     - minor
+     - Die derived from tiles, spine and channels. Tile height an even
+       number of rows.
+     - floorplan check script
+   * - R10
+     - A design placed 62 ps short gains only 20 to 45 ps in routing and
+       loses OCV on the tree.
+     - minor
+     - The trial bar stays at 5%. Closure asks for placed WNS of 0 or better
+       before detailed routing.
+     - run table in ``runs/``
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A strong tone midway between bins is seeded half a bin (0.098 rad)
+       away. With k = 4 the notch passes most of the tone, the slicer picks
+       the adjacent level, and the folded error drives a away from the tone.
+     - serious
+     - Seeds are interpolated to a quarter bin from the power of the peak
+       bin against its larger neighbour, so a seed is at most an eighth of a
+       bin off.
+     - bench ``converge_d0`` and ``converge_d31`` with a strong tone at bin
+       4.5; scanner unit test with a tone at bin 4.5
+   * - S2
+     - A short ``rst_n`` pulse clears a reset rail-good synchronizer, which
+       the sequencer then takes as rail-good seen low, and the old high level
+       starts the tiles on a collapsing rail.
+     - serious
+     - The rail-good synchronizer has no reset, so it keeps following the
+       pin through a reset.
+     - bench ``power``: a 20-cycle ``rst_n`` pulse with the rail-good still
+       high
+   * - S3
+     - Tones near 400 MHz or below 12.5 MHz put their power into bins 16 or
+       0, which were never candidates, so they were never seeded.
+     - serious
+     - Bins 0 and 16 are candidates. Their seeds are clamped to quarter bins
+       0.25 and 15.75, inside the tracker's range.
+     - bench ``seeds`` with tones at bins 0.28 and 15.68; scanner unit test
+   * - S4
+     - With fewer tones than notches, spare notches were seeded on data
+       ripples or left with no defined seed.
+     - serious
+     - A seed is valid only if its bin holds at least a programmed ratio of
+       the average power. A section without a valid seed is inactive and
+       passes its input at the same latency.
+     - bench ``seeds`` with one tone on a pair; scanner unit test
+   * - S5
+     - After a rail fault with the request still set, the sequencer left OFF
+       at once and switched the rail back on into the short.
+     - serious
+     - A fault is held in OFF until software has cleared the power request.
+     - bench ``power``: rail fault with the request left set
+   * - S6
+     - The sign of the slicer error and the binary point of the 14-bit output
+       were not stated, so the loops could diverge with a real equalizer and
+       the output could step by a factor of 4 at each switch.
+     - serious
+     - The error is slicer input minus decision, with its LSB at 2^-11, and
+       both updates subtract. The output has two fraction bits in the tile
+       and in the bypass.
+     - bench ``bypass``: identical output across switches with the tile
+       passing its input; the model's loops converge with this sign
