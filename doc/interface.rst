@@ -101,8 +101,9 @@ dropped. ``test_mode`` is not used inside the tile yet.
 Registers
 ---------
 
-Addresses are byte addresses. Reads of unmapped addresses return zero and
-writes to them are ignored, both with an OKAY response. Bits not listed read
+Addresses are byte addresses and bits [1:0] are ignored. Reads of unmapped
+addresses return zero and writes to them are ignored, both with an OKAY
+response. Bits not listed read
 as zero. Write strobes are honoured byte by byte.
 
 Global registers:
@@ -117,7 +118,7 @@ address  name        access  fields (default)
                              [5] FAULT_HELD
 0x00C    FAULT       W1C     [0] RAIL_FAULT (0)
 0x010    SEQ_TIMING  RW      [7:0] RESET_CYCLES (16), [15:8] FILL_CYCLES (24)
-0x014    FFT_CTRL    RW      [0] RUN (1), [3:1] FRAMES_LOG2 (4), [7:4] THRESHOLD (3)
+0x014    FFT_CTRL    RW      [0] RUN (1), [3:1] FRAMES_LOG2 (4), [7:4] THRESHOLD (1)
 0x018    SEED_CMD    WO      [7:0] load the seeds of pair p into its tile, reads zero
 =======  ==========  ======  ==========================================================
 

@@ -64,9 +64,14 @@ A reset of one domain alone does the following.
   domain keeps running on the defaults it retimes. The power request returns
   to 0 and the sequencer treats that like a write of 0.
 * While either synchronized reset is asserted, ``s_axil_awready``,
-  ``s_axil_wready`` and ``s_axil_arready`` are low, and no response is pending
-  once the reset ends. A sample with valid high is dropped while ``rst_n`` is
-  asserted, and every ``out_valid`` stays low.
+  ``s_axil_wready`` and ``s_axil_arready`` are low. They are low from the third
+  ``reg_clk`` edge after a reset pin falls until two ``reg_clk`` cycles after
+  it rises. A transfer accepted before ``rst_n`` alone falls still gets its
+  response, and ``reg_rst_n`` drops any transfer in progress. Because the
+  reset pins are asynchronous, a write accepted in the synchronizer's window
+  can lose a command strobe, so software keeps the register port idle around a
+  reset. A sample with valid high is dropped while ``rst_n`` is asserted, and
+  every ``out_valid`` stays low.
 
 Number formats
 --------------
@@ -266,21 +271,31 @@ the pair's seeds into the seed table and moves to the next pair, 0 to 7 in
 turn. It keeps scanning while the tiles are off, so seeds are ready when they
 come back.
 
-The input is real, so bins 17 to 31 mirror bins 1 to 15. With P_k the
-accumulated power of bin k and the mirror neighbours P_-1 = P_1 and
-P_17 = P_15, the peak pick is:
+The input is real, so bins 17 to 31 mirror bins 1 to 15. With ``P(k)`` the
+accumulated power of bin k and the mirror neighbours ``P(-1) = P(1)`` and
+``P(17) = P(15)``, the peak pick is:
 
-* A candidate is a bin k in 0 to 16 with P_k > P_(k-1) and P_k >= P_(k+1).
+* A candidate is a bin k in 0 to 16 with ``P(k) > P(k-1)`` and
+  ``P(k) >= P(k+1)``. Two neighbouring bins can therefore never both be
+  candidates, mirrors included.
 * The ``NOTCHES`` largest candidates are taken, largest first, ties to the
-  lower bin, skipping a candidate next to a bin already taken.
-* A taken bin gives a valid seed only if 32 P_k >= 2^``THRESHOLD`` times the
-  sum of P over all 32 bins (P_0 + 2 (P_1 + ... + P_15) + P_16). Notches left
-  over get an invalid seed with a = 0.
-* The seed lies on a quarter-bin grid q = 4k + d. With P_s the larger
-  neighbour (toward the lower bin on a tie), d is 2 toward it if 4 P_s >= P_k,
-  1 toward it if 32 P_s >= P_k, else 0. q is then clamped to 1 to 63, so bins
-  0 and 16 seed at 0.25 and 15.75, inside the tracker's range.
+  lower bin.
+* A taken bin gives a valid seed only if ``32 P(k) >= 2^THRESHOLD S``, where S
+  is the power of all 32 bins, ``P(0) + 2 (P(1) + ... + P(15)) + P(16)``. The
+  bin must hold at least 2^THRESHOLD times the average bin power. Notches left
+  over get an invalid seed, and every invalid seed has a = 0.
+* The seed lies on a quarter-bin grid q = 4k + d. With ``P(s)`` the larger
+  neighbour (toward the lower bin on a tie), d is 2 toward it if
+  ``4 P(s) >= P(k)``, 1 toward it if ``32 P(s) >= P(k)``, else 0. q is then
+  clamped to 1 to 63, so bin 0 seeds at 0.25 and bin 16 at 15.5 or 15.75,
+  inside the tracker's range.
 * The seed is a = round(-2 cos(2 pi q / 128) 2^16), from a constant table.
+
+A tone of amplitude A puts 8 A^2 / sigma^2 times a data bin's power into its
+bin, with sigma the data's RMS level. Full-scale PAM16 has sigma = 590 input
+LSBs, so the default THRESHOLD of 1 seeds tones from about 0.11 of full scale
+(A = 223 LSBs) upward. Weaker tones beside full-scale data are left to
+software seeds.
 
 The exact FFT arithmetic (widths, rounding, twiddles) is given in
 `FFT arithmetic`_ below.
@@ -297,10 +312,10 @@ In each cycle the scanner takes the sample of the pair shown on ``pair`` if
 ``run`` and that pair's valid bit are high. Taken samples are counted from
 reset, and every 32 of them form a frame, whichever pair they came from. After
 reset, after a move to the next pair and after any cycle with ``run`` low, the
-scanner accumulates the 2^``FRAMES_LOG2`` frames that follow the next frame
-start, with ``FRAMES_LOG2`` read at that first frame start. A cycle with
-``run`` low takes no sample and discards the frames accumulated so far and any
-peak pick in progress.
+scanner accumulates 2^``FRAMES_LOG2`` consecutive frames, beginning with the
+next frame that starts, and reads ``FRAMES_LOG2`` at the start of that first
+frame. A cycle with ``run`` low takes no sample and discards the frames
+accumulated so far and any peak pick in progress.
 
 Each stage sees a frame as 32 positions i = 0 to 31, in the order in which it
 receives them, and the first stage receives sample n at position n. The
@@ -382,7 +397,13 @@ DRAIN       1, then 0    on       on      bypass    after the fixed steps below
   until software has cleared the power request, even if the request is set
   again later.
 * A power request that changes during a power-up is acted on once ON is
-  reached, and one that changes during DRAIN once OFF is reached.
+  reached, and one that changes during DRAIN once OFF is reached. A rail that
+  never comes good therefore holds RAMP until ``rst_n``.
+* RESET lasts at least one cycle and WARM at least four, whatever the timer
+  fields hold. The tile reset is released in WARM's second cycle and the tile
+  adds a port register and 14 cycles of latency, so FILL_CYCLES below 18
+  selects the tile before its pipeline has filled.
+* STATUS.TILES_ON is 1 exactly in ON.
 * With ``test_mode`` set the outputs are overridden: clamps open,
   ``tile_rail_en`` high, bypass selected, and the tile reset follows the
   synchronized ``rst_n``. Tile scan chains pass the clamps, so this lets them
