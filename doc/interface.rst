@@ -129,7 +129,7 @@ offset          name        access  fields (default)
 ==============  ==========  ======  ======================================================
 0x00            PAIR_CFG    RW      [1:0] K_SEL (2), [7:4] NOTCH_MU (8), [11:8] FIR_MU (6),
                                     [16:12] DELAY (0), [17] TRACK_EN (1), [18] ADAPT_EN (1)
-0x04 + 4 i      SEED_i      RO      [17:0] seed a from the scanner, [31] valid
+0x04 + 4 i      SEED_i      RO      [17:0] seed a from the scanner, [31] valid, zero until scanned
 0x14 + 4 i      SW_SEED_i   RW      [17:0] software seed a (0), [31] valid (0)
 0x24 + 4 i      COEF_i      RO      [17:0] tile coefficient a, [31] section active
 ==============  ==========  ======  ======================================================

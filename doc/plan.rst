@@ -55,6 +55,9 @@ synchronizer on ``clk`` that has no reset, so that a reset never fakes a low
 rail-good. The tile reset is synchronous to ``clk`` and comes from the
 sequencer.
 
+Each reset pin must stay low for at least two cycles of its own clock, with
+both clocks running.
+
 A reset of one domain alone does the following.
 
 * ``rst_n`` alone clears the sample path, the bypass lines, the FFT and the
@@ -421,13 +424,18 @@ Floorplan
 ---------
 
 * Die near 2:1, derived from the tiles, the spine and the channels. The tile
-  outline follows from 57% utilization of its placed cells. First estimate
-  80 x 75.06 um (278 rows) and a die of 370 x 190 um, restated after the first
-  synthesis. The tile height is an even number of 0.27 um rows, so mirrored
-  copies keep their rails.
-* A horizontal always-on spine about 20 um tall runs the full width, with four
-  tiles above and four below. Channels between tiles and at the die edges are
-  10 um, at most 12 um, and hold only always-on rows for repeaters.
+  outline follows from 57% utilization, counted as cells and taps over the
+  rows after detailed placement. The first estimate was 80 x 75.06 um (278
+  rows) and a die of 370 x 190 um. After the first synthesis the scan netlist
+  holds 3,849 um2 of cells, so with 4% for taps and repair the tile is
+  84.240 x 83.700 um (310 rows) and the die 388.800 x 207.900 um (1.87:1).
+  The tile height is an even number of 0.27 um rows, so mirrored copies keep
+  their rails.
+* A horizontal always-on spine of 74 rows (19.98 um) runs the full width, with
+  four tiles above and four below. Channels lie on the site and row grid:
+  10.368 um (24 sites of 0.432 um) between columns and at the east and west
+  edges, 10.26 um (38 rows) at the south and north edges, at most 12 um
+  everywhere. They hold only always-on rows for repeaters.
 * Column c (0 to 3, west to east) holds pair 2c below the spine (R0, pins on
   its north edge) and pair 2c+1 above it (MX, pins on its south edge), so every
   tile's buses and clock pin face the spine.
@@ -436,6 +444,10 @@ Floorplan
   scan-enable registers at its west end.
 * South pins reach the spine through the channels beside their column on M5,
   or over the south tiles on M7. Each input is buffered at its pin.
+* Tile pins are on M5 along the spine edge with ``clk`` in the middle. West of
+  it run the sample streams in the pair's order, then ``cfg_*`` and
+  ``seed_*``. East of it run ``rst_n``, ``test_mode``, ``scan_en``,
+  ``scan_in``, ``scan_out`` and ``coef_*``.
 
 Clock, scan and power
 ---------------------
