@@ -28,7 +28,10 @@ parameter override. Pair p is served by ``u_tile<p>``.
 
 Timing modes are ``func``, ``bypass`` (top only, tiles off and clamped),
 ``shift`` (scan shift at 100 MHz) and ``capture`` (at-speed capture, launch off
-shift).
+shift). Shift and capture hold ``test_mode`` at 1. The scan enables are held
+at 1 in shift and left free in capture inside the tile, so that the switch of
+the enable is timed at speed, while the top's scan-enable pins are held at 0
+in capture ahead of their pipeline registers.
 
 Clocks and resets
 -----------------
@@ -408,9 +411,10 @@ DRAIN       1, then 0    on       on      bypass    after the fixed steps below
   selects the tile before its pipeline has filled.
 * STATUS.TILES_ON is 1 exactly in ON.
 * With ``test_mode`` set the outputs are overridden: clamps open,
-  ``tile_rail_en`` high, bypass selected, and the tile reset follows the
-  synchronized ``rst_n``. Tile scan chains pass the clamps, so this lets them
-  shift from the reset state.
+  ``tile_rail_en`` high, and the tile reset follows the synchronized
+  ``rst_n``. Tile scan chains pass the clamps, so this lets them shift from
+  the reset state. The output select is left to its scan flop, so capture
+  reaches the paths from the tile and from the bypass line alike.
 
 Register file
 ~~~~~~~~~~~~~

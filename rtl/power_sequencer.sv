@@ -188,7 +188,7 @@ module power_sequencer (
   assign tile_rail_en = rail_en_q || test_mode;
   assign isolate_n    = !clamp_q || test_mode;
   assign tile_rst_n   = test_mode ? rst_n : !tile_reset_q;
-  assign bypass_sel   = bypass_q || test_mode;
+  assign bypass_sel   = bypass_q;
   assign startup_load = load_q;
 
   // STATUS

@@ -1,0 +1,7 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
+tile-synth-1,05da3ec+rtl,nbic_tile,synthesis,2,,,,,3462.6,22425,"NOTCHES=3; 4257 flops; SLVT 10.9%, LVT 14.8%; slack by the layout estimate (-157 ps with ideal clocks and fan-out wires); uniform 500 ps port budgets; equivalence of this netlist to the RTL proved in 29 s"
+tile-synth-2,05da3ec+rtl,nbic_tile,synthesis,3,,,,,3451.7,22184,"NOTCHES=3; 4257 flops; SLVT 11.3%; rst_n and coef_* budgets at 700 ps"
+top-synth-1,05da3ec+rtl,nbic_top,synthesis,0,,,,,3052.4,21098,"tiles as black boxes; 5288 flops; SLVT 3.8%; latest path in the FFT rotator (-130 ps with ideal clocks and fan-out wires)"
+tile-place-1,05da3ec+rtl,nbic_tile,detail placement,-23.6,-211.6,-6.1,,,3896.5,23371,"tile-synth-2 netlist with scan swapped and stitched; 56.6% utilization; ideal clock; placed checks and equivalence of this database to the RTL proved (28 s)"
+tile-synth-3,0bc6be7,nbic_tile,synthesis,1,,,,,3538.7,23293,"committed tile RTL; NOTCHES=3; 4257 flops; SLVT 12.4%; -231 ps with ideal clocks and fan-out wires"
+top-synth-2,0bc6be7,nbic_top,synthesis,0,,,,,3142.1,21483,"committed top RTL, tiles as black boxes; 5445 flops; SLVT 2.0%; early sign-off on this netlist passes sdc, constrained and exceptions in all four modes"
