@@ -31,6 +31,9 @@ if {$mode in {func bypass}} {
   set_case_analysis 0 [get_ports test_mode]
   # Both scan enables are low outside test.
   set_case_analysis 0 [get_ports {scan_en_aon scan_en_tile}]
+  # Their pipeline registers load the low pins every cycle, so they are low
+  # too. The flops drive only QN, the complement.
+  set_case_analysis 1 [get_pins {scan_en_aon_q*/QN scan_en_tile_q*/QN}]
 }
 if {$mode eq "bypass"} {
   # Tiles off: the sequencer's clamp register stays high, so every clamp
@@ -71,12 +74,24 @@ set_output_delay {*}$symbol_clock -max 500 $stream_out
 set_output_delay {*}$symbol_clock -min 0 $stream_out
 
 # POWER AND TEST PINS ON CLK
-set clk_in [get_ports {test_mode scan_en_aon scan_en_tile scan_aon_in* scan_tile_in*}]
-set clk_out [get_ports {tile_rail_en scan_aon_out* scan_tile_out*}]
+set clk_in [get_ports {test_mode scan_en_aon scan_en_tile}]
+set clk_out [get_ports tile_rail_en]
 set_input_delay {*}$symbol_clock -max 500 $clk_in
 set_input_delay {*}$symbol_clock -min 0 $clk_in
 set_output_delay {*}$symbol_clock -max 500 $clk_out
 set_output_delay {*}$symbol_clock -min 0 $clk_out
+
+# SCAN DATA
+# The tester moves scan data at shift speed only. In capture the first flop of
+# each chain takes its functional input at the capture edge, so outside shift
+# the chain ends get the whole period for the 330 um to the far column.
+set scan_data_in [get_ports {scan_aon_in* scan_tile_in*}]
+set scan_data_out [get_ports {scan_aon_out* scan_tile_out*}]
+set scan_budget [expr {$mode eq "shift" ? 500 : 0}]
+set_input_delay {*}$symbol_clock -max $scan_budget $scan_data_in
+set_input_delay {*}$symbol_clock -min 0 $scan_data_in
+set_output_delay {*}$symbol_clock -max $scan_budget $scan_data_out
+set_output_delay {*}$symbol_clock -min 0 $scan_data_out
 
 # REGISTER PORT
 set register_clock [at_mean_arrival reg_clk]
