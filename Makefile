@@ -29,7 +29,7 @@ TOP_RTL := $(call design_files,designs/nbic_top.json)
 TILE_SDC := flow/sdc/nbic_tile.sdc
 TOP_SDC := flow/sdc/nbic_top.sdc
 
-.PHONY: all synth synth-tile synth-top equiv-tile check-placed-tile check-placed-bad \
+.PHONY: readme-picture all synth synth-tile synth-top equiv-tile check-placed-tile check-placed-bad \
   early-tile early-top bench-tile bench-top ci signoff clean FORCE
 FORCE:
 
@@ -169,3 +169,13 @@ signoff: $(PNR_SIGNOFF_TARGETS) $(TILE_VIEWS) xcheck
 
 clean:
 	rm -rf build/nbic_tile build/nbic_top build/ci build/signoff build/versions.txt
+
+# README PICTURE
+# doc/images/nbic_top.png is drawn by this target from the top's latest layout
+# and committed, so that the README shows it without a build.
+README_DEF ?= build/nbic_top/4_detail_place.def
+
+readme-picture:
+	@mkdir -p doc/images
+	env DEF=$(README_DEF) PICTURE=doc/images/nbic_top.png PICTURE_WIDTH=800 \
+	  BLOCK_LEFS=build/nbic_tile/nbic_tile.lef $(OPENROAD_RUN) flow/common/picture.tcl > build/readme_picture.log 2>&1

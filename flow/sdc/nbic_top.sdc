@@ -82,15 +82,11 @@ set_output_delay {*}$symbol_clock -max 500 $clk_out
 set_output_delay {*}$symbol_clock -min 0 $clk_out
 
 # SCAN DATA
-# The tester moves scan data at shift speed only. In capture the first flop of
-# each chain takes its functional input at the capture edge, so outside shift
-# the chain ends get the whole period for the 330 um to the far column.
 set scan_data_in [get_ports {scan_aon_in* scan_tile_in*}]
 set scan_data_out [get_ports {scan_aon_out* scan_tile_out*}]
-set scan_budget [expr {$mode eq "shift" ? 500 : 0}]
-set_input_delay {*}$symbol_clock -max $scan_budget $scan_data_in
+set_input_delay {*}$symbol_clock -max 500 $scan_data_in
 set_input_delay {*}$symbol_clock -min 0 $scan_data_in
-set_output_delay {*}$symbol_clock -max $scan_budget $scan_data_out
+set_output_delay {*}$symbol_clock -max 500 $scan_data_out
 set_output_delay {*}$symbol_clock -min 0 $scan_data_out
 
 # REGISTER PORT
