@@ -154,10 +154,22 @@ and with the update delay a strong tone within about a bin of an edge would
 otherwise make a oscillate. v is 1 outside bins 2.57 to 13.43, 2 outside 1.28
 to 14.72 and 3 outside 0.64 to 15.36.
 
-and the loop coefficient follows one cycle later, ``b = (a - (a >>> k)) >>> 4``.
+The loop coefficient follows one cycle later, ``b = (a - (a >>> k)) >>> 4``.
 The update happens only if the section is active, ``cfg_track`` is set, the
 error is valid and sample n was valid. The clamp keeps a in [-131071, 131071],
 inside (-2, 2).
+
+The loops need an error from which the notch tail has been removed, which is
+the error of the equalizer after the canceller (see `ISI equalizer`_). The
+slicer error of the canceller's own output still holds the tail, about 1,000
+output LSBs rms at three notches against a PAM16 half spacing of 256, so about
+three decisions in four are wrong. That error hardly correlates with a
+residual tone, and its tail term pulls a notch near a band edge toward the
+middle of the band. Even from exact seeds, a tone of 0.15 of full scale is
+then often left less than 20 dB down after 20,000 cycles. The reacquisition
+bar of the requirements therefore holds for an error formed after the tail
+has been cancelled, as by a decision-feedback equalizer trained on the sent
+symbols.
 
 ISI equalizer
 ~~~~~~~~~~~~~
@@ -291,17 +303,27 @@ accumulated power of bin k and the mirror neighbours ``P(-1) = P(1)`` and
   bin must hold at least 2^THRESHOLD times the average bin power. Notches left
   over get an invalid seed, and every invalid seed has a = 0.
 * The seed lies on a quarter-bin grid q = 4k + d. With ``P(s)`` the larger
-  neighbour (toward the lower bin on a tie), d is 2 toward it if
-  ``4 P(s) >= P(k)``, 1 toward it if ``32 P(s) >= P(k)``, else 0. q is then
-  clamped to 1 to 63, so bin 0 seeds at 0.25 and bin 16 at 15.5 or 15.75,
-  inside the tracker's range.
+  neighbour (toward the lower bin on a tie) and ``F = S / 32`` the average
+  bin power, d is 2 toward s if ``4 (P(s) - F) >= P(k) - F``, 1 toward s if
+  ``32 (P(s) - F) >= P(k) - F``, else 0. Scaled by 32 these are the exact
+  integer tests ``128 P(s) >= 32 P(k) + 3 S`` and
+  ``1024 P(s) >= 32 P(k) + 31 S``. q is then clamped to 1 to 63, so bin 0
+  seeds at 0.25 and bin 16 at 15.5 or 15.75, inside the tracker's range.
 * The seed is a = round(-2 cos(2 pi q / 128) 2^16), from a constant table.
 
 A tone of amplitude A puts 8 A^2 / sigma^2 times a data bin's power into its
 bin, with sigma the data's RMS level. Full-scale PAM16 has sigma = 590 input
-LSBs, so the default THRESHOLD of 1 seeds tones from about 0.11 of full scale
-(A = 223 LSBs) upward. Weaker tones beside full-scale data are left to
-software seeds.
+LSBs, so the default THRESHOLD of 1 seeds a lone on-bin tone from about 0.11
+of full scale (A = 223 LSBs) upward, and one midway between bins from about
+0.16. The tones' own power counts in S, so with several tones THRESHOLD 0 is
+needed. Weaker tones beside full-scale data are left to software seeds.
+
+F is taken off both sides of the interpolation because the data adds about
+the same power to every bin. Without it, a tone below three times a data
+bin's power usually passes the first test and seeds half a bin toward
+whichever neighbour the data happens to favour. F also holds the tones' own
+share of S, so a strong tone slightly more often gets d = 0, which the
+tracker soon corrects.
 
 The exact FFT arithmetic (widths, rounding, twiddles) is given in
 `FFT arithmetic`_ below.

@@ -211,8 +211,9 @@ package scanner_model_pkg;
         toward = 1;
       end
 
-      if (4 * side >= peak) step = 2;
-      else if (32 * side >= peak) step = 1;
+      // Both sides less the average bin power S / 32, scaled by 32
+      if (128 * side >= 32 * peak + 3 * total) step = 2;
+      else if (1024 * side >= 32 * peak + 31 * total) step = 1;
       else step = 0;
 
       quarter = 4 * best + toward * step;

@@ -39,11 +39,12 @@ module peak_pick
   localparam seed_table_t SEED_TABLE = build_seed_table();
 
   // SEQUENCE
-  // One sweep over the bins per notch, then a cycle to grade the best
-  // candidate and one to store its seed.
-  typedef enum logic [1:0] {
+  // One sweep over the bins per notch, then a cycle each to place the best
+  // candidate between quarter bins, to grade it and to store its seed.
+  typedef enum logic [2:0] {
     IDLE,
     SWEEP,
+    OFFSET,
     GRADE,
     STORE
   } phase_t;
@@ -72,10 +73,13 @@ module peak_pick
         end
         SWEEP: begin
           if (step == 5'(LAST)) begin
-            phase <= GRADE;
+            phase <= OFFSET;
           end else begin
             step <= step + 5'd1;
           end
+        end
+        OFFSET: begin
+          phase <= GRADE;
         end
         GRADE: begin
           phase <= STORE;
@@ -116,33 +120,53 @@ module peak_pick
   logic             candidate;
   logic             toward_up;
   logic [ACC_W-1:0] side;
-  logic [1:0]       offset;
 
   assign candidate = middle > below && middle >= above;
   assign toward_up = above > below;
   assign side      = toward_up ? above : below;
-
-  always_comb begin
-    if (((ACC_W + 2)'(side) << 2) >= (ACC_W + 2)'(middle)) begin
-      offset = 2'd2;
-    end else if (((ACC_W + 5)'(side) << 5) >= (ACC_W + 5)'(middle)) begin
-      offset = 2'd1;
-    end else begin
-      offset = 2'd0;
-    end
-  end
 
   // BEST CANDIDATE AND TOTAL
   logic [BINS-1:0]  taken;
   logic             found;
   logic [4:0]       best_bin;
   logic [ACC_W-1:0] best_power;
+  logic [ACC_W-1:0] best_side;
   logic             best_up;
   logic [1:0]       best_offset;
   logic             better;
   logic [SUM_W-1:0] total;
 
   assign better = grading && candidate && (taken & (BINS'(1) << bin)) == '0 && (!found || middle > best_power);
+
+  // OFFSET
+  // The average bin power S / 32 is taken off the peak and its larger neighbour
+  // before the quarter-bin comparisons, because the data's own power in the
+  // neighbour would otherwise pull a weak tone's seed toward it. Both sides are
+  // scaled by 32 so that the comparisons stay exact.
+  localparam int SCALED_W = SUM_W + 6;
+
+  logic [SCALED_W-1:0] side_half;
+  logic [SCALED_W-1:0] side_quarter;
+  logic [SCALED_W-1:0] peak_term;       // 32 P(k)
+  logic [SCALED_W-1:0] peak_half;
+  logic [SCALED_W-1:0] peak_quarter;
+  logic [1:0]          offset;
+
+  assign side_half    = SCALED_W'(best_side) << 7;
+  assign side_quarter = SCALED_W'(best_side) << 10;
+  assign peak_term    = SCALED_W'(best_power) << 5;
+  assign peak_half    = peak_term + (SCALED_W'(total) << 1) + SCALED_W'(total);
+  assign peak_quarter = peak_term + (SCALED_W'(total) << 5) - SCALED_W'(total);
+
+  always_comb begin
+    if (side_half >= peak_half) begin
+      offset = 2'd2;
+    end else if (side_quarter >= peak_quarter) begin
+      offset = 2'd1;
+    end else begin
+      offset = 2'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -153,6 +177,7 @@ module peak_pick
       found       <= 1'b0;
       best_bin    <= '0;
       best_power  <= '0;
+      best_side   <= '0;
       best_up     <= 1'b0;
       best_offset <= '0;
       taken       <= '0;
@@ -172,12 +197,14 @@ module peak_pick
         end
       end
       if (better) begin
-        found       <= 1'b1;
-        best_bin    <= bin;
-        best_power  <= middle;
-        best_up     <= toward_up;
-        best_offset <= offset;
+        found      <= 1'b1;
+        best_bin   <= bin;
+        best_power <= middle;
+        best_side  <= side;
+        best_up    <= toward_up;
       end
+    end else if (phase == OFFSET) begin
+      best_offset <= offset;
     end else if (phase == STORE) begin
       found <= 1'b0;
       if (found) begin

@@ -2,7 +2,7 @@
 # Run from the project root. Extra arguments go to the simulation as plusargs.
 set -euo pipefail
 
-build=build/fft/bench
+build=${BUILD_DIR:-build/fft/bench}
 mkdir -p "$build"
 
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-INITIALDLY --Mdir "$build" --top-module ingress_fft_tb -o ingress_fft_tb \

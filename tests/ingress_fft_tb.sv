@@ -51,14 +51,15 @@ module ingress_fft_tb;
   // SCENARIOS
   // Each pair carries up to three tones, PAM16 symbols of a given half
   // spacing and a constant. The expected tones are those that must get a
-  // valid seed within one bin, and expect_count, if not negative, is the
-  // exact number of valid seeds.
+  // valid seed within expect_within bins, one unless a case asks for less,
+  // and expect_count, if not negative, is the exact number of valid seeds.
   typedef struct {
     real tone_bin[3];
     real tone_amplitude[3];
     int  pam_spacing;
     int  offset;
     real expect_bin[3];
+    real expect_within;
     int  expect_tones;
     int  expect_count;
   } scenario_t;
@@ -74,10 +75,11 @@ module ingress_fft_tb;
       s.tone_amplitude[i] = 0.0;
       s.expect_bin[i]     = 0.0;
     end
-    s.pam_spacing  = 0;
-    s.offset       = 0;
-    s.expect_tones = 0;
-    s.expect_count = -1;
+    s.pam_spacing   = 0;
+    s.offset        = 0;
+    s.expect_within = 1.0;
+    s.expect_tones  = 0;
+    s.expect_count  = -1;
     return s;
   endfunction
 
@@ -222,11 +224,13 @@ module ingress_fft_tb;
       for (int i = 0; i < NOTCHES; i++) begin
         real seeded;
         seeded = real'(quarter_of(seeds.a[i])) / 4.0;
-        if (seeds.valid[i] && seeded >= scenario[p].expect_bin[t] - 1.0 && seeded <= scenario[p].expect_bin[t] + 1.0) begin
+        if (seeds.valid[i] && seeded >= scenario[p].expect_bin[t] - scenario[p].expect_within &&
+            seeded <= scenario[p].expect_bin[t] + scenario[p].expect_within) begin
           hit = 1'b1;
         end
       end
-      check(hit, $sformatf("pair %0d has no valid seed within one bin of %0.2f", p, scenario[p].expect_bin[t]));
+      check(hit, $sformatf("pair %0d has no valid seed within %0.3g bins of %0.2f", p, scenario[p].expect_within,
+                           scenario[p].expect_bin[t]));
     end
   endfunction
 
@@ -354,8 +358,10 @@ module ingress_fft_tb;
     scenario[4] = expect_tones(tones(7.25, 900.0, 0.0, 0.0, 0.0, 0.0), 1, 7.25, 0.0, 0.0, 1);
     scenario[5] = quiet();
     scenario[5].pam_spacing = 64;
+    // The data's power in the neighbours must not move an on-bin tone's seed.
     scenario[6] = expect_tones(tones(3.0, 1000.0, 0.0, 0.0, 0.0, 0.0), 1, 3.0, 0.0, 0.0, -1);
-    scenario[6].pam_spacing = 64;
+    scenario[6].pam_spacing   = 64;
+    scenario[6].expect_within = 0.125;
     scenario[7] = expect_tones(quiet(), 0, 0.0, 0.0, 0.0, 0);
     if (!strict) begin
       for (int p = 0; p < PAIRS; p++) begin

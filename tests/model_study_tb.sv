@@ -17,6 +17,7 @@ module model_study_tb;
   localparam real DFE_STEP   = 0.002;
   localparam real DATA_POWER = 5.57e6;  // PAM16 power in output LSB squared
   localparam int  TONES      = NOTCHES < 3 ? NOTCHES : 3;
+  localparam int  SCAN_FRAMES = 16;
 
   // STUDY SETTINGS
   int    k_sel    = 2;
@@ -73,6 +74,10 @@ module model_study_tb;
     if (cosine > 1.0) cosine = 1.0;
     if (cosine < -1.0) cosine = -1.0;
     return 32.0 * $acos(cosine) / (2.0 * PI);
+  endfunction
+
+  function automatic real distance(real first, real second);
+    return first > second ? first - second : second - first;
   endfunction
 
   function automatic real to_db(real ratio);
@@ -276,11 +281,36 @@ module model_study_tb;
           "reset timing");
   endtask
 
+  // SCANNER SEEDS
+  // The scanner model's seeds from the frames just before the run, with the
+  // same tones and fresh PAM16 data. The threshold is 0 because the weakest
+  // tones here lie near the default one.
+  function automatic scanner_model_pkg::seeds_t scan_seeds(real tone_bin[3], real tone_amplitude[3],
+                                                           real phase[3]);
+    scanner_model_pkg::power_t total;
+    scanner_model_pkg::frame_t frame;
+    for (int f = 0; f < SCAN_FRAMES; f++) begin
+      for (int n = 0; n < 32; n++) begin
+        int  c;
+        real interference;
+        c            = 32 * (f - SCAN_FRAMES) + n;
+        interference = 0.0;
+        for (int i = 0; i < TONES; i++)
+          interference += tone_amplitude[i] * 2048.0 *
+                          $cos(2.0 * PI * tone_bin[i] * real'(c) / 32.0 + phase[i]);
+        frame[n] = X_W'(sat(pam16_symbol() + round_real(interference), X_W));
+      end
+      total = scanner_model_pkg::accumulate(total, scanner_model_pkg::frame_power(frame), f == 0);
+    end
+    return scanner_model_pkg::pick_seeds(total, 4'd0);
+  endfunction
+
   // CONVERGENCE
 
   task automatic convergence_run(string name, real tone_bin[3], real tone_amplitude[3],
-                                 real seed_offset[3], int delay);
+                                 real seed_offset[3], int delay, bit scanned = 0);
     pair_model              pair;
+    scanner_model_pkg::seeds_t scanner_seeds;
     logic [A_W*NOTCHES-1:0] seed_a;
     logic [NOTCHES-1:0]     seed_valid;
     logic [Y_W-1:0]         out_data;
@@ -322,6 +352,13 @@ module model_study_tb;
       seed_valid[i]        = 1;
       phase[i]             = 2.0 * PI * real'(next_random() % 1000) / 1000.0;
       power_raw[i]         = 0.5 * (tone_amplitude[i] * 2048.0 * 4.0) ** 2;
+    end
+    if (scanned) begin
+      scanner_seeds = scan_seeds(tone_bin, tone_amplitude, phase);
+      for (int i = 0; i < NOTCHES; i++) begin
+        seed_a[A_W*i +: A_W] = scanner_seeds.valid[i] ? scanner_seeds.a[i] : '0;
+        seed_valid[i]        = scanner_seeds.valid[i];
+      end
     end
     pair.tile.load_seeds(seed_a, seed_valid);
 
@@ -388,13 +425,23 @@ module model_study_tb;
 
     // Residual tone at the slicer
     $display("");
-    $display("%s, D = %0d, k = %0d, NOTCH_MU = %0d, FIR_MU = %0d, %s slicer", name, delay,
-             k_sel + 2, notch_mu, fir_mu, slicer);
+    $display("%s, D = %0d, k = %0d, NOTCH_MU = %0d, FIR_MU = %0d, %s slicer%s", name, delay,
+             k_sel + 2, notch_mu, fir_mu, slicer, scanned ? string'(", scanner seeds") : string'(""));
     $display("  tone   bin  ampl  seed bin  before dBc  final dBc  drop dB  converged  final a  ideal a  a in bins");
     run_pass = 1;
     for (int i = 0; i < TONES; i++) begin
       longint a_final;
-      a_final         = pair.tile.a[i];
+      int     notch;
+      real    seed_bin;
+
+      // The notch that ended nearest the tone, which is notch i unless the scanner seeded
+      notch = 0;
+      for (int j = 1; j < NOTCHES; j++)
+        if (distance(bin_of_a(pair.tile.a[j]), tone_bin[i]) < distance(bin_of_a(pair.tile.a[notch]), tone_bin[i]))
+          notch = j;
+      seed_bin = seed_valid[notch] ? bin_of_a(longint'($signed(seed_a[A_W*notch +: A_W]))) : -1.0;
+
+      a_final         = pair.tile.a[notch];
       power_before[i] = tone_power(outputs, tone_bin[i], SETTLE, BEFORE_LEN);
       power_final[i]  = tone_power(outputs, tone_bin[i], total - FINAL_LEN, FINAL_LEN);
       converged_at[i] = -1;
@@ -405,7 +452,7 @@ module model_study_tb;
           converged_at[i] = last - track_start;
       end
       $display("  %4d  %5.2f  %4.2f  %8.2f  %10.1f  %9.1f  %7.1f  %9s  %7d  %7d  %9.3f", i,
-               tone_bin[i], tone_amplitude[i], tone_bin[i] + seed_offset[i],
+               tone_bin[i], tone_amplitude[i], seed_bin,
                to_db(power_before[i] / power_raw[i]), to_db(power_final[i] / power_raw[i]),
                to_db(power_before[i] / power_final[i]),
                converged_at[i] < 0 ? "no" : $sformatf("%0d", converged_at[i]), a_final,
@@ -432,6 +479,9 @@ module model_study_tb;
     static real mix_bins[3]       = '{13.5, 1.0, 6.75};
     static real mix_amplitude[3]  = '{0.05, 0.15, 0.10};
     static real mix_offset[3]     = '{-0.25, 0.25, -0.25};
+    static real weak_bins[3]      = '{5.1, 7.6, 15.2};
+    static real weak_amplitude[3] = '{0.146, 0.146, 0.146};
+    static real no_offset[3]      = '{0.0, 0.0, 0.0};
     static int  delays[2]         = '{0, 31};
 
     void'($value$plusargs("k_sel=%d", k_sel));
@@ -448,6 +498,7 @@ module model_study_tb;
       convergence_run("edges", edge_bins, edge_amplitude, edge_offset, delays[d]);
       convergence_run("mid-band", mid_bins, mid_amplitude, mid_offset, delays[d]);
       convergence_run("mixed", mix_bins, mix_amplitude, mix_offset, delays[d]);
+      convergence_run("weak, scanned", weak_bins, weak_amplitude, no_offset, delays[d], 1);
     end
 
     $display("");
