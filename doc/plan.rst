@@ -556,3 +556,23 @@ Budgets
   shared as 0.3% in the tile and 2.1% at the top.
 * SLVT at most 35% of the cells at each level. Signal routing tops out at M5
   in the tile and M7 at the top.
+
+Timing exceptions
+-----------------
+
+The design has no multicycle path. The exceptions in the constraints are:
+
+* ``rst_n``, ``reg_rst_n`` and ``tile_rail_good`` are asynchronous and each
+  enters a two-flop synchronizer. Only the wire to the first stage is bounded,
+  to 1.25 ns, and hold does not apply.
+* At the top, scan data ports are false paths in ``func``, ``bypass`` and
+  ``capture``. A scan flop computes Q from SI only while its enable is high
+  (``Q = SE ? SI : D``), ``func`` and ``bypass`` hold both enables low, and
+  launch-off-shift capture drops the enable before the capture edge, so in
+  these modes no value on a scan port reaches a flop or leaves one at the
+  capture edge. The kit's scan flops time SI whatever the enable, which is
+  why the case analysis alone does not remove these paths. ``shift`` times
+  them at 10 ns.
+* Case analysis holds ``test_mode`` and the scan enables per mode, and in
+  ``bypass`` the sequencer's clamp and select registers, which stay set while
+  the tiles are off.

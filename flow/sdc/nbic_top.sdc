@@ -88,6 +88,19 @@ set_input_delay {*}$symbol_clock -max 500 $scan_data_in
 set_input_delay {*}$symbol_clock -min 0 $scan_data_in
 set_output_delay {*}$symbol_clock -max 500 $scan_data_out
 set_output_delay {*}$symbol_clock -min 0 $scan_data_out
+# Scan data moves only while shifting, at 10 ns. A scan flop passes SI only
+# with its enable high, and launch-off-shift capture drops the enable before
+# the capture edge, so no chain end is sampled or observed at speed. The kit's
+# scan flops time SI whatever the enable, so without this the 330 um from the
+# west pins to column 3 would be held to 1.25 ns. The flow keeps hold on them
+# for shift.
+if {$mode in {func bypass capture}} {
+  set_false_path -from $scan_data_in
+  set_false_path -to $scan_data_out
+} elseif {$mode eq "flow"} {
+  set_false_path -setup -from $scan_data_in
+  set_false_path -setup -to $scan_data_out
+}
 
 # REGISTER PORT
 set register_clock [at_mean_arrival reg_clk]
