@@ -169,7 +169,8 @@ middle of the band. Even from exact seeds, a tone of 0.15 of full scale is
 then often left less than 20 dB down after 20,000 cycles. The reacquisition
 bar of the requirements therefore holds for an error formed after the tail
 has been cancelled, as by a decision-feedback equalizer trained on the sent
-symbols.
+symbols. For verification that equalizer cancels 79 post-cursor taps of the
+sent symbols with an LMS step of 0.002, normalized to the data power.
 
 ISI equalizer
 ~~~~~~~~~~~~~

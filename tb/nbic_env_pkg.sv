@@ -54,11 +54,13 @@ package nbic_env_pkg;
     // History entries: 0 no sample, 1 sample taken, 2 taken or dropped (reset edge)
     byte            history_state [PAIRS][HISTORY];
     logic [Y_W-1:0] history_value [PAIRS][HISTORY];
+    int             history_symbol [PAIRS][HISTORY];
     logic [E_W-1:0] slicer_line_data  [PAIRS][MAX_DELAY];
     logic           slicer_line_valid [PAIRS][MAX_DELAY];
 
     stream_gen  gen          [PAIRS];
     pair_model  model        [PAIRS];
+    tail_equalizer equalizer [PAIRS];
     pair_cfg_t  pair_cfg     [PAIRS];
     expect_t    expect_mode  [PAIRS];
     bit         traffic      [PAIRS];
@@ -306,7 +308,11 @@ package nbic_env_pkg;
         // Equalizer and slicer, error returned D cycles after the sample left
         slot = int'(vif.cycle % MAX_DELAY);
         slicer_line_valid[p][slot] = check_enable && (got_valid === 1'b1);
-        slicer_line_data[p][slot]  = (got_valid === 1'b1) ? slicer_error(got_data) : '0;
+        slicer_line_data[p][slot]  = '0;
+        if (got_valid === 1'b1)
+          slicer_line_data[p][slot] = equalizer[p].error(
+              got_data, history_symbol[p][int'((vif.cycle - TOP_LATENCY + HISTORY) % HISTORY)],
+              gen[p].pam_scale);
         tap            = int'((vif.cycle - pair_cfg[p].delay + MAX_DELAY) % MAX_DELAY);
         next_err_valid = slicer_line_valid[p][tap];
         next_err       = next_err_valid ? slicer_line_data[p][tap] : '0;
@@ -334,7 +340,8 @@ package nbic_env_pkg;
 
         // Input history
         slot = int'(vif.cycle % HISTORY);
-        history_value[p][slot] = next_valid ? Y_W'($signed(next_data) * 4) : '0;
+        history_value[p][slot]  = next_valid ? Y_W'($signed(next_data) * 4) : '0;
+        history_symbol[p][slot] = next_valid ? gen[p].symbol : 0;
         if (!next_valid || !vif.rst_n) history_state[p][slot] = 0;
         else if (vif.cycle < rst_rise_cycle + RELEASE_MARGIN) history_state[p][slot] = 2;
         else history_state[p][slot] = 1;
@@ -489,6 +496,7 @@ package nbic_env_pkg;
                                  pair_cfg[p].delay, pair_cfg[p].track, pair_cfg[p].adapt);
         model[p].tile.load_seeds(seed_a, seed_valid);
         model[p].select_tile(1);
+        equalizer[p].clear();
         expect_mode[p]     = EXPECT_MODEL;
         first_in_cycle[p]  = -1;
         first_out_cycle[p] = -1;
@@ -1418,6 +1426,7 @@ package nbic_env_pkg;
       for (int p = 0; p < PAIRS; p++) begin
         gen[p]             = new(32'h9E37_79B9 * (p + 1) + 32'h85EB_CA6B * run_seed);
         model[p]           = new();
+        equalizer[p]       = new();
         pair_cfg[p]        = default_pair_cfg();
         expect_mode[p]     = EXPECT_NONE;
         traffic[p]         = 0;
@@ -1435,7 +1444,8 @@ package nbic_env_pkg;
         vif.err_valid[p]   = 1'b0;
         for (int k = 0; k < HISTORY; k++) begin
           history_state[p][k] = 0;
-          history_value[p][k] = '0;
+          history_value[p][k]  = '0;
+          history_symbol[p][k] = 0;
         end
         for (int k = 0; k < MAX_DELAY; k++) begin
           slicer_line_data[p][k]  = '0;

@@ -149,6 +149,55 @@ package nbic_tb_pkg;
     return E_W'(difference);
   endfunction
 
+  // EQUALIZER AFTER THE CANCELLER
+  // Decision-feedback tail canceller ahead of the slicer. It is trained on the sent
+  // symbols, as in link training, so its feedback and reference are the symbols.
+  class tail_equalizer;
+    localparam int  TAPS = 80;      // tap 0 is the cursor, fixed at one
+    localparam real STEP = 0.002;   // LMS step, normalized to the data power
+
+    real    weight [TAPS];
+    longint past   [TAPS];          // past[j] is the symbol j valid samples back, output LSBs
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      foreach (weight[j]) begin
+        weight[j] = 0.0;
+        past[j]   = 0;
+      end
+    endfunction
+
+    // Slicer error of one valid output sample whose symbol, in input LSBs, was sent.
+    function logic [E_W-1:0] error(logic [Y_W-1:0] out_data, longint symbol, int pam_scale);
+      real    tail;
+      real    data_power;
+      longint reference;
+      longint equalized;
+      longint difference;
+
+      tail = 0.0;
+      for (int j = 1; j < TAPS; j++) tail += weight[j] * real'(past[j]);
+      reference  = symbol * 4;
+      equalized  = longint'($signed(out_data)) - longint'($floor(tail + 0.5));
+      difference = equalized - reference;
+
+      // Training update, then the symbol joins the feedback line
+      data_power = 85.0 * real'(4 * pam_scale) ** 2;  // mean square of levels +-1 to +-15 is 85
+      for (int j = 1; j < TAPS; j++)
+        weight[j] += STEP * real'(difference) * real'(past[j]) / data_power;
+      for (int j = TAPS - 1; j > 1; j--) past[j] = past[j - 1];
+      past[1] = reference;
+
+      difference = difference >>> 2;
+      if (difference > 127) difference = 127;
+      if (difference < -128) difference = -128;
+      return E_W'(difference);
+    endfunction
+  endclass
+
   // RANDOM NUMBERS
   // A private generator keeps the stimulus the same when the simulator reseeds $urandom.
   class prng;
@@ -179,12 +228,14 @@ package nbic_tb_pkg;
     real    tone_amplitude[$];
     real    tone_phase[$];
     longint sample_index;     // counts valid samples
+    int     symbol;           // PAM16 part of the last valid sample
 
     function new(int unsigned seed);
       random        = new(seed);
       pam_scale     = 64;
       valid_percent = 100;
       sample_index  = 0;
+      symbol        = 0;
     endfunction
 
     function void clear_tones();
@@ -214,7 +265,8 @@ package nbic_tb_pkg;
       valid = enable && (random.below(100) < valid_percent);
       data  = '0;
       if (valid) begin
-        value = (2 * random.below(16) - 15) * pam_scale + tone_sum(sample_index);
+        symbol = (2 * random.below(16) - 15) * pam_scale;
+        value  = symbol + tone_sum(sample_index);
         if (value > 2047) value = 2047;
         if (value < -2048) value = -2048;
         data = X_W'(value);
