@@ -21,8 +21,6 @@ module fft_rotate #(
   localparam int CODE_W = 3 * DIGITS;
   localparam int PROD_W = IN_W + 2 * DIGITS + 1;
 
-  localparam real PI = 3.14159265358979323846;
-
   // TWIDDLE TABLE
   // Indexed by the position within the frame, with the exponent
   // (i mod 8) (i_4 + 2 i_3) and the values round(1024 cos) and round(1024 sin)
@@ -52,10 +50,39 @@ module fft_rotate #(
     return code;
   endfunction
 
+  // round(1024 cos(2 pi e / 32)) from the first quarter wave, and the sine as
+  // the cosine a quarter turn earlier.
+  function automatic int quarter_cosine(int e);
+    case (e)
+      0:       return 1024;
+      1:       return 1004;
+      2:       return 946;
+      3:       return 851;
+      4:       return 724;
+      5:       return 569;
+      6:       return 392;
+      7:       return 200;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int cosine_of(int e);
+    int turn;
+    turn = e % 32;
+    if (turn <= 8) return quarter_cosine(turn);
+    if (turn <= 16) return -quarter_cosine(16 - turn);
+    if (turn <= 24) return -quarter_cosine(turn - 16);
+    return quarter_cosine(32 - turn);
+  endfunction
+
+  function automatic int sine_of(int e);
+    return cosine_of(e + 24);
+  endfunction
+
   function automatic table_t cos_table();
     table_t codes;
     for (int i = 0; i < 32; i++) begin
-      codes[i] = recode($rtoi($floor(1024.0 * $cos(2.0 * PI * exponent_of(i) / 32.0) + 0.5)));
+      codes[i] = recode(cosine_of(exponent_of(i)));
     end
     return codes;
   endfunction
@@ -63,7 +90,7 @@ module fft_rotate #(
   function automatic table_t sin_table();
     table_t codes;
     for (int i = 0; i < 32; i++) begin
-      codes[i] = recode($rtoi($floor(1024.0 * $sin(2.0 * PI * exponent_of(i) / 32.0) + 0.5)));
+      codes[i] = recode(sine_of(exponent_of(i)));
     end
     return codes;
   endfunction

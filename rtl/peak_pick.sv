@@ -22,16 +22,57 @@ module peak_pick
   localparam int LAST    = BINS + 1;  // sweep step that grades bin 16
   localparam int NOTCH_W = NOTCHES > 1 ? $clog2(NOTCHES) : 1;
 
-  localparam real PI = 3.14159265358979323846;
-
   // SEED TABLE
-  // a = round(-2 cos(2 pi q / 128) 2^16) for the quarter bins q = 0 to 63.
+  // a = round(-2 cos(2 pi q / 128) 2^16) for the quarter bins q = 0 to 63,
+  // from the first 33 values and the table's odd symmetry about q = 32.
   typedef logic signed [A_W-1:0] seed_table_t [64];
+
+  function automatic int quarter_seed(int q);
+    case (q)
+      0:       return -131072;
+      1:       return -130914;
+      2:       return -130441;
+      3:       return -129653;
+      4:       return -128553;
+      5:       return -127144;
+      6:       return -125428;
+      7:       return -123410;
+      8:       return -121095;
+      9:       return -118488;
+      10:      return -115595;
+      11:      return -112424;
+      12:      return -108982;
+      13:      return -105278;
+      14:      return -101320;
+      15:      return -97118;
+      16:      return -92682;
+      17:      return -88023;
+      18:      return -83151;
+      19:      return -78079;
+      20:      return -72820;
+      21:      return -67384;
+      22:      return -61787;
+      23:      return -56041;
+      24:      return -50159;
+      25:      return -44157;
+      26:      return -38048;
+      27:      return -31848;
+      28:      return -25571;
+      29:      return -19232;
+      30:      return -12847;
+      31:      return -6431;
+      default: return 0;
+    endcase
+  endfunction
 
   function automatic seed_table_t build_seed_table();
     seed_table_t values;
     for (int q = 0; q < 64; q++) begin
-      values[q] = A_W'($rtoi($floor(-2.0 * $cos(2.0 * PI * q / 128.0) * 65536.0 + 0.5)));
+      if (q <= 32) begin
+        values[q] = A_W'(quarter_seed(q));
+      end else begin
+        values[q] = A_W'(-quarter_seed(64 - q));
+      end
     end
     return values;
   endfunction
