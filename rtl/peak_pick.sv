@@ -298,11 +298,13 @@ module peak_pick
         limit <= total_scaled[LIMIT_W-1:0];
       end
     end else if (phase == STORE) begin
-      seed_valid[notch] <= pass;
-      if (pass) begin
-        seed_a[notch*A_W +: A_W] <= SEED_TABLE[grade_quarter];
-      end else begin
-        seed_a[notch*A_W +: A_W] <= '0;
+      // Written as a loop over constant slices, since one front end lost the
+      // upper slices of a part-select with a variable base here.
+      for (int i = 0; i < NOTCHES; i++) begin
+        if (notch == NOTCH_W'(i)) begin
+          seed_valid[i] <= pass;
+          seed_a[i*A_W +: A_W] <= pass ? SEED_TABLE[grade_quarter] : '0;
+        end
       end
     end
   end
