@@ -7,13 +7,18 @@ OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit
 
 PNR_COMMON := flow/common/lef.tcl flow/common/liberty.tcl flow/common/load.tcl \
   flow/common/pins.tcl flow/common/report.tcl flow/common/scan.tcl
-PNR_HOOKS := $(wildcard $(PNR_HOOK_DIR)/*.tcl)
+# The hooks of the routing stages are read by those stages alone.
+ROUTE_HOOKS := $(addprefix $(PNR_HOOK_DIR)/,cts.tcl global_route.tcl detail_route.tcl)
+PNR_HOOKS := $(filter-out $(ROUTE_HOOKS),$(wildcard $(PNR_HOOK_DIR)/*.tcl))
 PNR_ENV_tile := PNR_HOOK_DIR=$(PNR_HOOK_DIR) LEVEL=tile BUILD_DIR=build/nbic_tile SDC=$(TILE_SDC)
+# The top reads the tile's abstract with the obstructions held to its
+# outline (flow/top/tile_abstract.tcl).
+TOP_TILE_LEF := build/nbic_top/tile_abstract.lef
 PNR_ENV_top := PNR_HOOK_DIR=$(PNR_HOOK_DIR) LEVEL=top BUILD_DIR=build/nbic_top SDC=$(TOP_SDC) \
-  BLOCK_LEFS=build/nbic_tile/nbic_tile.lef BLOCK_LIBS=build/nbic_tile/nbic_tile_CORNER.lib
+  BLOCK_LEFS=$(TOP_TILE_LEF) BLOCK_LIBS=build/nbic_tile/nbic_tile_CORNER.lib
 PNR_INPUTS_tile := $(TILE_SDC) flow/tile/settings.tcl $(PNR_COMMON) $(PNR_HOOKS) build/versions.txt
 PNR_INPUTS_top := $(TOP_SDC) flow/top/settings.tcl $(PNR_COMMON) $(PNR_HOOKS) build/versions.txt \
-  build/nbic_tile/nbic_tile.lef build/nbic_tile/nbic_tile_SS.lib build/nbic_tile/nbic_tile_FF.lib
+  $(TOP_TILE_LEF) build/nbic_tile/nbic_tile_SS.lib build/nbic_tile/nbic_tile_FF.lib
 
 # $(1) level, $(2) design, $(3) stage, $(4) stage before, $(5) script
 define pnr_stage
@@ -62,15 +67,58 @@ $(eval $(call pnr_level,tile,nbic_tile))
 $(eval $(call pnr_level,top,nbic_top))
 
 # TILE VIEWS
-# Written from the placed tile with its estimated tree, one corner a
-# session, from the SDC without drivers.
-build/nbic_tile/abstract_%.stamp: build/nbic_tile/5_clock_estimate.stamp FORCE
-	@flow/redo.sh $@ build/nbic_tile/logs/abstract_$*.log build/nbic_tile/5_clock_estimate.odb \
+# Written from the routed tile, one corner a session, from the SDC without
+# drivers.
+build/nbic_tile/abstract_%.stamp: build/nbic_tile/9_final.stamp FORCE
+	@flow/redo.sh $@ build/nbic_tile/logs/abstract_$*.log build/nbic_tile/9_final.odb \
 	  flow/common/abstract.tcl $(PNR_INPUTS_tile) -- \
 	  env $(PNR_ENV_tile) CORNER=$* NBIC_NO_DRIVERS=1 $(PNR_RUN) flow/common/abstract.tcl
 
 build/nbic_tile/nbic_tile.lef build/nbic_tile/nbic_tile_SS.lib: build/nbic_tile/abstract_SS.stamp
 build/nbic_tile/nbic_tile_FF.lib: build/nbic_tile/abstract_FF.stamp
+
+# ROUTED TILE
+# From the clock tree on, the stages time the slow and the fast corner
+# together. The router's results depend on its thread count, so that count
+# is fixed for these stages alone.
+ROUTE_THREADS := 8
+ROUTE_INPUTS_tile := $(PNR_INPUTS_tile) flow/common/load_corners.tcl $(wildcard $(ROUTE_HOOKS))
+
+# $(1) stage, $(2) stage before, $(3) script
+define tile_route_stage
+build/nbic_tile/$(1).stamp: private THREADS := $(ROUTE_THREADS)
+build/nbic_tile/$(1).stamp: build/nbic_tile/$(2).stamp FORCE
+	@flow/redo.sh $$@ build/nbic_tile/logs/$(1).log build/nbic_tile/$(2).odb $(3) $(ROUTE_INPUTS_tile) -- \
+	  env $(PNR_ENV_tile) THREADS=$(ROUTE_THREADS) $$(PNR_RUN) $(3)
+	@head -10 build/nbic_tile/reports/$(1).rpt
+
+build/nbic_tile/$(1).odb build/nbic_tile/$(1).def: build/nbic_tile/$(1).stamp
+endef
+$(eval $(call tile_route_stage,6_cts,4_detail_place,flow/common/cts.tcl))
+$(eval $(call tile_route_stage,7_global_route,6_cts,flow/common/global_route.tcl))
+$(eval $(call tile_route_stage,8_detail_route,7_global_route,flow/common/detail_route.tcl))
+$(eval $(call tile_route_stage,9_final,8_detail_route,flow/common/final.tcl))
+
+build/nbic_tile/9_final.v build/nbic_tile/9_final.spef: build/nbic_tile/9_final.stamp
+
+# The GDS keeps the platform's cells as instances.
+PYTHON_EXE ?= python3
+build/nbic_tile/gds.stamp: build/nbic_tile/9_final.stamp FORCE
+	@flow/redo.sh $@ build/nbic_tile/logs/gds.log build/nbic_tile/9_final.def flow/common/stream.py build/versions.txt -- \
+	  $(PYTHON_EXE) flow/common/stream.py build/nbic_tile/9_final.def build/nbic_tile/9_final.gds
+	@tail -n 1 build/nbic_tile/logs/gds.log
+
+build/nbic_tile/9_final.gds: build/nbic_tile/gds.stamp
+
+build/nbic_tile/nbic_tile_routed.png: build/nbic_tile/9_final.stamp flow/common/picture.tcl
+	env DEF=build/nbic_tile/9_final.def PICTURE=$@ $(OPENROAD_RUN) flow/common/picture.tcl \
+	  > build/nbic_tile/logs/picture_routed.log 2>&1
+
+.PHONY: cts-tile route-tile final-tile
+cts-tile: build/nbic_tile/6_cts.stamp
+route-tile: build/nbic_tile/8_detail_route.stamp
+final-tile: build/nbic_tile/gds.stamp build/nbic_tile/nbic_tile_routed.png \
+  build/nbic_tile/abstract_SS.stamp build/nbic_tile/abstract_TT.stamp build/nbic_tile/abstract_FF.stamp
 
 # A small tile with its pins on the wrong edges, a core far from the
 # utilization target and no scan chains must fail the check.
@@ -98,4 +146,60 @@ check-floorplan-tile: build/nbic_tile/check_floorplan.stamp
 check-floorplan-top: build/nbic_top/check_floorplan.stamp
 
 PNR_CI_CHECKS := check-floorplan-tile check-floorplan-bad check-floorplan-top
-PNR_SIGNOFF_TARGETS := timing-tile timing-top pictures check-floorplan-tile check-floorplan-top
+PNR_SIGNOFF_TARGETS := timing-tile timing-top pictures check-floorplan-tile check-floorplan-top final-tile
+
+# TOP BACK END
+# Power grid, clock tree, routing and the final views of the top, on eight
+# threads. The stages read the two-corner loader and their own hooks from
+# tools/hooks/top, which the earlier stages leave alone.
+TOP_HOOK_DIR := $(PNR_HOOK_DIR)/top
+TOP_INPUTS := flow/top/settings.tcl flow/common/load_corners.tcl $(wildcard $(TOP_HOOK_DIR)/*.tcl) \
+  $(PNR_INPUTS_top)
+
+$(TOP_TILE_LEF): build/nbic_tile/nbic_tile.lef flow/top/tile_abstract.tcl
+	@mkdir -p $(@D)
+	tclsh flow/top/tile_abstract.tcl build/nbic_tile/nbic_tile.lef $@
+
+build/nbic_top/1_floorplan.stamp: $(TOP_TILE_LEF)
+
+# $(1) stage, $(2) stage before, $(3) script
+define top_stage
+build/nbic_top/$(1).stamp: private THREADS := 8
+build/nbic_top/$(1).stamp: build/nbic_top/$(2).stamp FORCE
+	@flow/redo.sh $$@ build/nbic_top/logs/$(1).log build/nbic_top/$(2).odb $(3) $(TOP_INPUTS) -- \
+	  env $(PNR_ENV_top) $$(PNR_RUN) $(3)
+
+build/nbic_top/$(1).odb build/nbic_top/$(1).def: build/nbic_top/$(1).stamp
+endef
+
+$(eval $(call top_stage,6_grid,4_detail_place,flow/top/grid.tcl))
+$(eval $(call top_stage,7_cts,6_grid,flow/top/cts.tcl))
+$(eval $(call top_stage,8_global_route,7_cts,flow/top/global_route.tcl))
+$(eval $(call top_stage,9_detail_route,8_global_route,flow/top/detail_route.tcl))
+$(eval $(call top_stage,10_final,9_detail_route,flow/top/final.tcl))
+
+build/nbic_top/10_final.v build/nbic_top/10_final.spef: build/nbic_top/10_final.stamp
+
+# The top's layout with the tiles' own, streamed by KLayout.
+TILE_GDS := build/nbic_tile/9_final.gds
+
+build/nbic_top/gds.stamp: build/nbic_top/10_final.stamp build/nbic_tile/gds.stamp FORCE
+	@flow/redo.sh $@ build/nbic_top/logs/gds.log build/nbic_top/10_final.def flow/top/stream.py \
+	  $(TOP_TILE_LEF) $(TILE_GDS) build/versions.txt -- \
+	  $(PYTHON_EXE) flow/top/stream.py build/nbic_top/10_final.def build/nbic_top/10_final.gds \
+	  $(TOP_TILE_LEF) $(TILE_GDS)
+	@tail -n 1 build/nbic_top/logs/gds.log
+
+build/nbic_top/10_final.gds: build/nbic_top/gds.stamp
+
+build/nbic_top/nbic_top_routed.png: build/nbic_top/10_final.stamp flow/common/picture.tcl
+	env DEF=build/nbic_top/10_final.def PICTURE=$@ BLOCK_LEFS=$(TOP_TILE_LEF) \
+	  $(OPENROAD_RUN) flow/common/picture.tcl > build/nbic_top/logs/picture_routed.log 2>&1
+
+.PHONY: grid-top cts-top route-top final-top
+grid-top: build/nbic_top/6_grid.stamp
+cts-top: build/nbic_top/7_cts.stamp
+route-top: build/nbic_top/9_detail_route.stamp
+final-top: build/nbic_top/gds.stamp build/nbic_top/nbic_top_routed.png
+
+PNR_SIGNOFF_TARGETS += final-top

@@ -5,3 +5,5 @@ top-synth-1,05da3ec+rtl,nbic_top,synthesis,0,,,,,3052.4,21098,"tiles as black bo
 tile-place-1,05da3ec+rtl,nbic_tile,detail placement,-23.6,-211.6,-6.1,,,3896.5,23371,"tile-synth-2 netlist with scan swapped and stitched; 56.6% utilization; ideal clock; placed checks and equivalence of this database to the RTL proved (28 s)"
 tile-synth-3,0bc6be7,nbic_tile,synthesis,1,,,,,3538.7,23293,"committed tile RTL; NOTCHES=3; 4257 flops; SLVT 12.4%; -231 ps with ideal clocks and fan-out wires"
 top-synth-2,0bc6be7,nbic_top,synthesis,0,,,,,3142.1,21483,"committed top RTL, tiles as black boxes; 5445 flops; SLVT 2.0%; early sign-off on this netlist passes sdc, constrained and exceptions in all four modes"
+tile-route-1,dd3a488+flow,nbic_tile,detail route,50.9,0,6.1,0,0,4182.5,26408,"first routed tile; clock tree stage +48.6/+10.0 ps, global route +40.5/+10.3 ps with 0 overflow at 23% usage; router figures on extracted wires; sign-off of slack, electrical, clocks, routing, placement and grid: setup +62.0 ps SS, hold +4.4 ps FF, port_buffers fails on 99 ports"
+tile-route-2,dd3a488+flow,nbic_tile,sign-off,36.1,0,7.5,0,0,4196.9,26705,"every port buffered after the stitch; clock tree stage +46.7/+10.0 ps, global route +21.5/+10.5 ps, router +28.7/+8.7 ps; whole sign-off passes every check but record; IR 0.257% of 0.3%; 7.22 mW at SS; 0 DRC markers beyond the 11,906 of stock rules"

@@ -3,8 +3,8 @@ design = "designs/nbic_tile.json"
 
 [files]
 synth = "build/nbic_tile/synth.v"
-def = "build/nbic_tile/6_final.def"
-gds = "build/nbic_tile/6_final.gds"
+def = "build/nbic_tile/9_final.def"
+gds = "build/nbic_tile/9_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,10 @@
-set input 5_clock_estimate
+set input 9_final
 set tree_built 1
 source $::env(FLOW_DIR)/common/load.tcl
 
 # One corner a session, because with two corners loaded the fast view takes
 # the slow clock-to-output and hides hold misses at the top.
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 write_timing_model -library_name ${design}_$corner $::env(BUILD_DIR)/${design}_$corner.lib
 
 # The top routes only over the block on M7, so every layer up to the

@@ -16,6 +16,10 @@ proc report_stage {block stage} {
       set macro_area [expr {$macro_area + $inst_area}]
       continue
     }
+    # fill left out
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
       incr taps
     } else {

@@ -19,6 +19,45 @@ proc split_even {items parts} {
   return $result
 }
 
+# Remove a net that feeds nothing, with each cell that only drives it, and
+# so on back through their inputs.
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+
+  foreach inst $drivers {
+    set used 0
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set used 1
+      }
+      if {[$iterm isInputSignal]} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {$used} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_unloaded $input
+    }
+  }
+}
+
 # SCAN FLOPS BY CLOCK DOMAIN
 set domains {}
 foreach inst [$block getInsts] {
@@ -121,30 +160,14 @@ foreach chain $chains {
     incr length
   }
 
-  # The scan output was tied low until now.
+  # The scan output was tied low until now, through buffers in some
+  # netlists, and what drove it goes with the old net.
   set out_port [$block findBTerm [lindex $scan_out_bits $chain_index]]
   set tied [$out_port getNet]
   $out_port disconnect
   $out_port connect $net
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    foreach iterm [$tied getITerms] {
-      set tie [$iterm getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        $iterm disconnect
-        set used 0
-        foreach other [$tie getITerms] {
-          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-            set used 1
-          }
-        }
-        if {!$used} {
-          odb::dbInst_destroy $tie
-        }
-      }
-    }
-    if {[llength [$tied getITerms]] == 0} {
-      odb::dbNet_destroy $tied
-    }
+  if {$tied ne "NULL"} {
+    remove_unloaded $tied
   }
   puts "scan chain $chain_index: $length flops on $domain"
   incr chain_index

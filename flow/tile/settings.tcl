@@ -37,12 +37,15 @@ set m6_strap_pitch 5.4
 set m6_strap_offset 2.7
 
 # ROUTING
+# M6 carries the grid straps, which are also the tile's supply pins.
 set signal_layers M1-M5
 set clock_layers M4-M5
+set route_slack_floor -20        ;# ps of setup at global route below which detailed routing does not start
 
 # PLACEMENT
 set place_density 0.66
-set buffer_inputs 0              ;# the spine drives every input from a register nearby
+set buffer_inputs 0              ;# ports are buffered with the scan outputs, after the stitch
+set buffer_ports 1               ;# every port, inputs and outputs, before the clock tree
 
 # SCAN
 set scan_chains 4
@@ -53,6 +56,12 @@ set scan_exclude {}
 set scan_not_last {}
 set scan_lanes 4                 ;# columns that each chain snakes through
 
-# CLOCK ESTIMATE
+# CLOCK TREE
+# The tree is estimated on the placed design first and then built for good.
 set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set setup_margin 10              ;# ps kept at the slow corner for what routing may take
+set hold_margin 10               ;# ps at both corners, because hold inside a tile reads worse in flat timing
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}  ;# every threshold flavor, as the placer asks
