@@ -65,12 +65,14 @@
       "+test=workload",
       "+test=gaps",
       "+test=seeds",
+      "+test=scan_gaps",
       "+test=converge_d0",
       "+test=converge_d31",
       "+test=resets",
       "+test=power",
       "+test=bypass",
-      "+test=registers"
+      "+test=registers",
+      "+test=fir_limits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -73,6 +73,12 @@ package nbic_env_pkg;
     longint     first_in_cycle  [PAIRS];
     longint     first_out_cycle [PAIRS];
 
+    // Error port overrides
+    bit             force_error   [PAIRS];  // forced_error in place of the slicer's on valid samples
+    logic [E_W-1:0] forced_error  [PAIRS];
+    int             bubble_errors [PAIRS];  // percent of bubbles that get a valid error all the same
+    prng            error_random;
+
     bit     engine_on = 0;
     bit     check_enable = 0;
 
@@ -316,6 +322,13 @@ package nbic_env_pkg;
         tap            = int'((vif.cycle - pair_cfg[p].delay + MAX_DELAY) % MAX_DELAY);
         next_err_valid = slicer_line_valid[p][tap];
         next_err       = next_err_valid ? slicer_line_data[p][tap] : '0;
+        if (force_error[p] && next_err_valid) next_err = forced_error[p];
+
+        // A valid error whose sample was a bubble must update nothing
+        if (!next_err_valid && bubble_errors[p] > 0 && error_random.below(100) < bubble_errors[p]) begin
+          next_err_valid = 1'b1;
+          next_err       = E_W'(error_random.next());
+        end
 
         // Stimulus
         gen[p].next(traffic[p] && check_enable, next_data, next_valid);
@@ -661,6 +674,7 @@ package nbic_env_pkg;
         pair_cfg[p].delay = delays[p];
         write_pair_cfg(p);
         gen[p].valid_percent = valid_percent[p];
+        bubble_errors[p]     = 70;
         gen[p].clear_tones();
         gen[p].add_tone(tone_bins[p][0], 350.0);
         gen[p].add_tone(tone_bins[p][1], 250.0);
@@ -743,30 +757,34 @@ package nbic_env_pkg;
     endtask
 
     // The seeds must equal the peak pick of 2^frames_log2 consecutive frames of
-    // the pair, with frames counted from the first sample after reset.
-    function void check_scanner_seeds(int p, logic [31:0] words[NOTCHES],
-                                                int frames_log2, logic [3:0] threshold);
+    // the pair. Frames begin every start_step samples of the record: 32 when the
+    // pair's samples were taken from the first one recorded, 1 when gaps leave
+    // the frame boundaries unknown.
+    function void check_scanner_seeds(int p, logic [31:0] words[NOTCHES], int frames_log2,
+                                      logic [3:0] threshold, int start_step = 32);
       power_t frame_powers[$];
       power_t total;
       seeds_t seeds;
       frame_t samples;
-      int     frames;
+      int     starts;
+      int     stride;
       int     span;
       bit     found;
       bit     same;
 
-      frames = recorded[p].size() / 32;
+      starts = (recorded[p].size() >= 32) ? (recorded[p].size() - 32) / start_step + 1 : 0;
+      stride = 32 / start_step;
       span   = 1 << frames_log2;
-      for (int m = 0; m < frames; m++) begin
-        for (int n = 0; n < 32; n++) samples[n] = recorded[p][32 * m + n];
+      for (int m = 0; m < starts; m++) begin
+        for (int n = 0; n < 32; n++) samples[n] = recorded[p][start_step * m + n];
         frame_powers.push_back(scanner_model_pkg::frame_power(samples));
       end
 
       found = 0;
-      for (int first = 0; first + span <= frames && !found; first++) begin
+      for (int first = 0; first + (span - 1) * stride < starts && !found; first++) begin
         total = '0;
         for (int f = 0; f < span; f++)
-          total = scanner_model_pkg::accumulate(total, frame_powers[first + f], f == 0);
+          total = scanner_model_pkg::accumulate(total, frame_powers[first + f * stride], f == 0);
         seeds = scanner_model_pkg::pick_seeds(total, threshold);
         same  = 1;
         for (int i = 0; i < NOTCHES; i++) begin
@@ -775,13 +793,13 @@ package nbic_env_pkg;
         end
         if (same) begin
           found = 1;
-          $display("pair %0d seeds match the scanner model on frames %0d to %0d", p, first,
-                   first + span - 1);
+          $display("pair %0d seeds match the scanner model on recorded samples %0d to %0d", p,
+                   start_step * first, start_step * first + 32 * span - 1);
         end
       end
       if (!found)
-        fail($sformatf("pair %0d: no run of %0d frames out of %0d gives the seeds read from SEED_i",
-                       p, span, frames));
+        fail($sformatf("pair %0d: no run of %0d frames in %0d recorded samples gives the seeds read from SEED_i",
+                       p, span, recorded[p].size()));
     endfunction
 
     task run_seeds();
@@ -882,6 +900,85 @@ package nbic_env_pkg;
       end
     endtask
 
+    // RUN: SCANNER WITH VALID GAPS
+    // One tone sounds at a time and hops to the next every few frames, so only
+    // the specified number of frames can give the seeds that the model gives.
+    task run_scan_gaps();
+      int          valid_percent[PAIRS] = '{60, 85, 70, 95, 55, 75, 90, 65};
+      real         first_bins[PAIRS][3] = '{
+        '{2.0, 7.0, 12.0}, '{3.0, 8.5, 13.0}, '{4.0, 9.0, 14.25}, '{1.75, 6.0, 11.0},
+        '{5.0, 10.0, 15.0}, '{2.5, 8.0, 12.75}, '{3.25, 6.5, 13.5}, '{4.5, 10.5, 14.0}};
+      real         second_bins[PAIRS][3] = '{
+        '{4.5, 9.5, 14.5}, '{5.5, 11.0, 15.5}, '{1.0, 6.5, 11.5}, '{3.5, 8.5, 13.5},
+        '{2.25, 7.5, 12.0}, '{5.0, 10.25, 15.25}, '{1.5, 9.0, 15.0}, '{2.0, 7.75, 12.25}};
+      logic [31:0] first_words[PAIRS][NOTCHES];
+      logic [31:0] words[PAIRS][NOTCHES];
+      longint      limit;
+
+      watchdog_cycles = 12000;
+      write_reg(REG_FFT_CTRL, 32'h0000_0003);  // RUN, 2 frames, threshold 0
+      for (int p = 0; p < PAIRS; p++) begin
+        gen[p].pam_scale     = 16;
+        gen[p].valid_percent = valid_percent[p];
+        gen[p].hop_samples   = 64;
+        gen[p].clear_tones();
+        for (int t = 0; t < 3; t++) gen[p].add_tone(first_bins[p][t], 500.0);
+      end
+      set_expect(EXPECT_BYPASS);
+      record_on = 1;
+      set_traffic(1);
+      wait_all_seeded(3000);
+
+      // Two frames a pair
+      write_reg(REG_FFT_CTRL, 32'h0000_0002);
+      record_on = 0;
+      wait_cycles(50);
+      for (int p = 0; p < PAIRS; p++) begin
+        for (int i = 0; i < NOTCHES; i++) read_reg(reg_seed(p, i), first_words[p][i]);
+        check_scanner_seeds(p, first_words[p], 1, 4'd0, 1);
+      end
+
+      // FRAMES_LOG2 changed while RUN is low, new tones
+      write_reg(REG_FFT_CTRL, 32'h0000_0004);
+      wait_cycles(40);
+      for (int p = 0; p < PAIRS; p++) begin
+        gen[p].hop_samples = 128;
+        gen[p].clear_tones();
+        for (int t = 0; t < 3; t++) gen[p].add_tone(second_bins[p][t], 500.0);
+        recorded[p].delete();
+      end
+      record_on = 1;
+      write_reg(REG_FFT_CTRL, 32'h0000_0005);
+
+      // Every pair rescanned
+      limit = vif.cycle + 4000;
+      for (int p = 0; p < PAIRS; p++) begin
+        forever begin
+          bit changed;
+          changed = 0;
+          for (int i = 0; i < NOTCHES; i++) begin
+            read_reg(reg_seed(p, i), words[p][i]);
+            if (words[p][i] !== first_words[p][i]) changed = 1;
+          end
+          if (changed) break;
+          if (vif.cycle > limit) begin
+            fail($sformatf("pair %0d not rescanned within 4000 cycles after RUN returned", p));
+            break;
+          end
+          wait_cycles(32);
+        end
+      end
+
+      // Four frames a pair
+      write_reg(REG_FFT_CTRL, 32'h0000_0004);
+      record_on = 0;
+      wait_cycles(50);
+      for (int p = 0; p < PAIRS; p++) begin
+        for (int i = 0; i < NOTCHES; i++) read_reg(reg_seed(p, i), words[p][i]);
+        check_scanner_seeds(p, words[p], 2, 4'd0, 1);
+      end
+    endtask
+
     // RUN: CONVERGENCE
     task run_converge(input int delay);
       localparam int REACQUIRE = 20000;
@@ -956,6 +1053,84 @@ package nbic_env_pkg;
         end
       end
       $display("FIGURE converge_d%0d_worst_residual_db %.1f", delay, worst);
+    endtask
+
+    // RUN: FIR WEIGHT LIMITS
+    // A forced error on a constant input drives every FIR weight to one limit and
+    // then the other, and impulses in between show each weight at the output. The
+    // impulse stays below 1024 so that a weight of -2 does not saturate out_data.
+    task drive_constant(input int p, input real level);
+      gen[p].pam_scale     = 0;
+      gen[p].impulse_every = 0;
+      gen[p].clear_tones();
+      gen[p].add_tone(0.0, level, 0.0);
+    endtask
+
+    task drive_impulses(input int p);
+      gen[p].pam_scale     = 0;
+      gen[p].impulse_every = 16;
+      gen[p].impulse_level = 1000;
+      gen[p].clear_tones();
+    endtask
+
+    task set_adapt(input int p, input bit on);
+      pair_cfg[p].adapt = on;
+      write_pair_cfg(p);
+      model[p].tile.set_config(pair_cfg[p].k_sel, pair_cfg[p].notch_mu, pair_cfg[p].fir_mu,
+                               pair_cfg[p].delay, pair_cfg[p].track, pair_cfg[p].adapt);
+    endtask
+
+    task run_fir_limits();
+      longint on_cycle;
+
+      watchdog_cycles = 8000;
+      write_reg(REG_CTRL, CTRL_IRQ_EN | CTRL_SEED_SRC);
+      for (int p = 0; p < PAIRS; p++) begin
+        pair_cfg[p].fir_mu   = (p / 2) % 2;
+        pair_cfg[p].delay    = 3 * p;
+        write_pair_cfg(p);
+        gen[p].valid_percent = (p < 4) ? 100 : 80;
+        bubble_errors[p]     = (p < 4) ? 0 : 50;
+        force_error[p]       = 1;
+        forced_error[p]      = (p % 2 == 0) ? 8'sd127 : -8'sd127;
+        drive_constant(p, 2000.0);
+      end
+      power_up_synced(on_cycle);
+      wait_cycles(300);
+
+      // Weights at the first limit
+      for (int p = 0; p < PAIRS; p++) begin
+        forced_error[p] = '0;
+        drive_impulses(p);
+      end
+      wait_cycles(200);
+
+      // Adaptation off on half the pairs while the error is zero, so the exact
+      // cycle at which the tile takes the new configuration does not matter.
+      for (int p = 0; p < PAIRS; p++)
+        if (p % 4 < 2) set_adapt(p, 0);
+      wait_cycles(40);
+      for (int p = 0; p < PAIRS; p++) begin
+        forced_error[p] = (p % 2 == 0) ? -8'sd127 : 8'sd127;
+        drive_constant(p, 2000.0);
+      end
+      wait_cycles(300);
+
+      // Weights at the other limit, or held
+      for (int p = 0; p < PAIRS; p++) begin
+        forced_error[p] = '0;
+        drive_impulses(p);
+      end
+      wait_cycles(200);
+
+      // Adaptation on again everywhere, small steps on the impulses
+      for (int p = 0; p < PAIRS; p++)
+        if (p % 4 < 2) set_adapt(p, 1);
+      wait_cycles(40);
+      for (int p = 0; p < PAIRS; p++) forced_error[p] = (p % 2 == 0) ? 8'sd20 : -8'sd20;
+      wait_cycles(300);
+      for (int p = 0; p < PAIRS; p++) forced_error[p] = '0;
+      report_model_mismatches();
     endtask
 
     // RUN: RESETS
@@ -1189,6 +1364,30 @@ package nbic_env_pkg;
                        state_name(state), vif.tile_rail_en));
       expect_reg(REG_FAULT, 32'h0, "no fault after the held RAMP");
       rail_rise_ns = 100.0;
+
+      // A rail fault that begins in either clk cycle of a reg_clk period
+      for (int phase = 0; phase < 2; phase++) begin
+        longint fault_cycle;
+        set_power_req(1);
+        wait_state(STATE_ON, 4000, "power-up before a rail fault");
+        while (vif.cycle % 2 != phase) @(negedge vif.clk);
+        fault_cycle = vif.cycle;
+        rail_fault  = 1;
+        wait_cycles(12);
+        rail_fault = 0;
+        read_reg(REG_STATUS, status);
+        if (status[2:0] != STATE_OFF || status[5] !== 1'b1)
+          fail($sformatf("STATUS 0x%08h after the rail fault of cycle %0d: OFF with FAULT_HELD expected",
+                         status, fault_cycle));
+        expect_reg(REG_FAULT, 32'h1, $sformatf("RAIL_FAULT after the rail fault of cycle %0d",
+                                               fault_cycle));
+        wait_cycles(4);
+        if (vif.irq !== 1'b1)
+          fail($sformatf("irq low after the rail fault of cycle %0d with IRQ_EN set", fault_cycle));
+        write_reg(REG_FAULT, 32'h1);
+        set_power_req(0);
+        wait_cycles(20);
+      end
     endtask
 
     // RUN: BYPASS SWITCH
@@ -1214,6 +1413,17 @@ package nbic_env_pkg;
         fail($sformatf("tile_rail_en rose %0d times in 4 power cycles", rail_en_rises));
     endtask
 
+    // Reads back every PAIR_CFG and SW_SEED.
+    task check_pair_registers(input logic [31:0] cfg_expected[PAIRS],
+                              input logic [31:0] sw_expected[PAIRS][NOTCHES], input string what);
+      for (int p = 0; p < PAIRS; p++) begin
+        expect_reg(reg_pair_cfg(p), cfg_expected[p], $sformatf("PAIR_CFG of pair %0d %s", p, what));
+        for (int i = 0; i < NOTCHES; i++)
+          expect_reg(reg_sw_seed(p, i), sw_expected[p][i],
+                     $sformatf("SW_SEED_%0d of pair %0d %s", i, p, what));
+      end
+    endtask
+
     // RUN: REGISTERS
     task run_registers();
       logic [11:0] unmapped[] = '{12'h01C, 12'h020, 12'h0FC, 12'h13C, 12'h300, 12'h7F0,
@@ -1224,6 +1434,8 @@ package nbic_env_pkg;
       longint      read_accepted;
       longint      write_accepted;
       longint      write_cycle;
+      logic [31:0] cfg_expected[PAIRS];
+      logic [31:0] sw_expected[PAIRS][NOTCHES];
 
       watchdog_cycles = 16000;
       rail_fall_ns    = 100.0;
@@ -1264,6 +1476,11 @@ package nbic_env_pkg;
           expect_reg(reg_sw_seed(p, i), (32'hFFFF_FFFF ^ (32'h0101 << (p + i))) & SW_SEED_MASK,
                      "SW_SEED written");
       end
+      for (int p = 0; p < PAIRS; p++) begin
+        cfg_expected[p] = (32'hFFFF_FFFF ^ (32'h1111 << p)) & PAIR_CFG_MASK;
+        for (int i = 0; i < NOTCHES; i++)
+          sw_expected[p][i] = (32'hFFFF_FFFF ^ (32'h0101 << (p + i))) & SW_SEED_MASK;
+      end
       write_reg(REG_CTRL, 32'h0);
       expect_reg(REG_CTRL, 32'h0, "CTRL written with zeros");
       write_reg(REG_SEQ_TIMING, 32'h0000_0A05);
@@ -1291,6 +1508,7 @@ package nbic_env_pkg;
         write_reg(reg_coef(p, 0), 32'h8000_1234);
         expect_reg(reg_coef(p, 0), 32'h0, "COEF_0 after a write");
       end
+      check_pair_registers(cfg_expected, sw_expected, "after writes to read-only registers");
 
       // Byte strobes
       write_reg(reg_sw_seed(1, 0), 32'h0);
@@ -1306,9 +1524,11 @@ package nbic_env_pkg;
       expect_reg(reg_sw_seed(1, 0), 32'h8003_5AA5, "SW_SEED with no strobe");
       write_reg(reg_sw_seed(1, 0), 32'h0001_0000, 4'b0101);
       expect_reg(reg_sw_seed(1, 0), 32'h8001_5A00, "SW_SEED with strobe 0101");
+      sw_expected[1][0] = 32'h8001_5A00;
       write_reg(reg_pair_cfg(6), 32'h0);
       write_reg(reg_pair_cfg(6), 32'hFFFF_FFFF, 4'b1010);
       expect_reg(reg_pair_cfg(6), 32'h0000_FF00, "PAIR_CFG with strobe 1010");
+      cfg_expected[6] = 32'h0000_FF00;
       write_reg(REG_SEQ_TIMING, 32'h0000_3300, 4'b0010);
       expect_reg(REG_SEQ_TIMING, 32'h0000_3305, "SEQ_TIMING with strobe 0010");
 
@@ -1325,6 +1545,7 @@ package nbic_env_pkg;
         axi_read_full(reg_pair_cfg(7), read_value, 6, accepted_reg_cycle);
         if (read_value !== (32'h0004_4321 & PAIR_CFG_MASK))
           fail($sformatf("read with rready held low gave 0x%08h", read_value));
+        cfg_expected[7] = 32'h0004_4321 & PAIR_CFG_MASK;
       end
 
       // Read and write of one address together
@@ -1348,6 +1569,7 @@ package nbic_env_pkg;
       $display("read and write of one address: read accepted in reg cycle %0d, write in %0d",
                read_accepted, write_accepted);
       expect_reg(reg_sw_seed(4, 1), 32'h0000_2222, "SW_SEED after the concurrent write");
+      sw_expected[4][1] = 32'h0000_2222;
 
       // Unmapped addresses
       foreach (unmapped[u]) begin
@@ -1364,6 +1586,13 @@ package nbic_env_pkg;
           expect_reg(spare[u], 32'h0, "unmapped pair address");
         end
       end
+
+      // Unmapped addresses whose low bits decode as PAIR_CFG of each pair
+      for (int p = 0; p < PAIRS; p++) begin
+        write_reg(12'h500 + 12'(32'h40 * p), 32'hFFFF_FFFF);
+        expect_reg(12'h500 + 12'(32'h40 * p), 32'h0, "unmapped address above the pairs");
+      end
+      check_pair_registers(cfg_expected, sw_expected, "after unmapped writes");
       expect_reg(REG_CTRL, 32'h0, "CTRL after unmapped writes");
       expect_reg(REG_SEQ_TIMING, 32'h0000_3305, "SEQ_TIMING after unmapped writes");
       expect_reg(REG_FFT_CTRL, 32'h0, "FFT_CTRL after unmapped writes");
@@ -1419,6 +1648,7 @@ package nbic_env_pkg;
       errors          = 0;
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", run_seed));
+      error_random = new(32'h2545_F491 * run_seed + 32'h6C8E_9CF5);
 
       vif.rst_n          = 1'b0;
       vif.reg_rst_n      = 1'b0;
@@ -1432,6 +1662,9 @@ package nbic_env_pkg;
         traffic[p]         = 0;
         switched[p]        = 0;
         mismatches[p]      = 0;
+        force_error[p]     = 0;
+        forced_error[p]    = '0;
+        bubble_errors[p]   = 0;
         model_checked[p]   = 0;
         bypass_checked[p]  = 0;
         switch_cycle[p]    = -1;
@@ -1466,12 +1699,14 @@ package nbic_env_pkg;
         "workload":     run_workload();
         "gaps":         run_gaps();
         "seeds":        run_seeds();
+        "scan_gaps":    run_scan_gaps();
         "converge_d0":  run_converge(0);
         "converge_d31": run_converge(31);
         "resets":       run_resets();
         "power":        run_power();
         "bypass":       run_bypass();
         "registers":    run_registers();
+        "fir_limits":   run_fir_limits();
         default:        fail($sformatf("unknown run %s", test_name));
       endcase
 

@@ -227,6 +227,9 @@ package nbic_tb_pkg;
     real    tone_bin[$];
     real    tone_amplitude[$];
     real    tone_phase[$];
+    int     hop_samples;      // with several tones, only one sounds at a time for this many samples
+    int     impulse_every;    // valid samples between impulses, 0 for none
+    int     impulse_level;
     longint sample_index;     // counts valid samples
     int     symbol;           // PAM16 part of the last valid sample
 
@@ -234,6 +237,9 @@ package nbic_tb_pkg;
       random        = new(seed);
       pam_scale     = 64;
       valid_percent = 100;
+      hop_samples   = 0;
+      impulse_every = 0;
+      impulse_level = 0;
       sample_index  = 0;
       symbol        = 0;
     endfunction
@@ -254,9 +260,14 @@ package nbic_tb_pkg;
 
     function int tone_sum(longint index);
       real sum;
-      sum = 0.0;
+      int  sounding;
+      sum      = 0.0;
+      sounding = -1;
+      if (hop_samples > 0 && tone_bin.size() > 0)
+        sounding = int'((index / hop_samples) % tone_bin.size());
       foreach (tone_bin[i])
-        sum += tone_amplitude[i] * $cos(2.0 * PI * tone_bin[i] * real'(index) / 32.0 + tone_phase[i]);
+        if (sounding < 0 || i == sounding)
+          sum += tone_amplitude[i] * $cos(2.0 * PI * tone_bin[i] * real'(index) / 32.0 + tone_phase[i]);
       return int'($floor(sum + 0.5));
     endfunction
 
@@ -267,6 +278,7 @@ package nbic_tb_pkg;
       if (valid) begin
         symbol = (2 * random.below(16) - 15) * pam_scale;
         value  = symbol + tone_sum(sample_index);
+        if (impulse_every > 0 && sample_index % impulse_every == 0) value += impulse_level;
         if (value > 2047) value = 2047;
         if (value < -2048) value = -2048;
         data = X_W'(value);
