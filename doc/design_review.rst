@@ -29,7 +29,8 @@ First round
        recursion state is enabled by valid, and t[n] reads a held s[n-2]
        after a bubble. Reset overrides every enable and clock gate.
      - bench ``gaps``: random valid gaps on every pair, output compared with
-       the model at constant latency, bypass switch during gaps
+       the model at constant latency, bypass switch during gaps, valid errors
+       on bubbles ignored; ``scan_gaps``: the scanner under gaps
    * - R2
      - Mirror bins seed a second notch on one tone, a tone between bins seeds
        two notches, and bins 0 and 16 seed a = -2 or +2.

@@ -134,6 +134,9 @@ offset          name        access  fields (default)
 0x24 + 4 i      COEF_i      RO      [17:0] tile coefficient a, [31] section active
 ==============  ==========  ======  ======================================================
 
+A write to PAIR_CFG is in the register when its write response is given and
+reaches the tile's port register two ``clk`` cycles later.
+
 SEED_CMD loads, for every pair whose bit is set, the scanner's seeds when
 CTRL.SEED_SRC is 0 and the software seeds when it is 1. The same source is used
 by the sequencer's start-up load. COEF_i reads zero while the tiles are
