@@ -126,10 +126,10 @@ equiv-tile: build/nbic_tile/equiv.stamp
 
 # SIGN-OFF CHECKS
 bench-tile:
-	signoff run signoff/nbic_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench
+	signoff run signoff/nbic_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
 
 bench-top:
-	signoff run signoff/nbic_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench
+	signoff run signoff/nbic_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
 
 early-tile: build/nbic_tile/4_detail_place.def
 	signoff run signoff/nbic_tile.toml -j $(SIGNOFF_JOBS) --early build/nbic_tile/4_detail_place.def

@@ -499,6 +499,76 @@ Clock, scan and power
   clamped in the spine by ``iso_and`` (safe 0) cells. There are no level
   shifters and no retention.
 
+Power grid
+~~~~~~~~~~
+
+The tile's grid ends in M6 straps, 0.288 um wide at a 5.4 um pitch, which
+are its supply pins. The top repeats the tile's rails and M5 and M6 straps
+in the spine and in the channels along the south and north edges, and lays
+two meshes above them.
+
+* M8 runs along x and M9 along y, in lines 0.48 um wide with one line of
+  each net every 1.08 um, so that each net covers 44% of each layer. The
+  kit asks 1 um of space beside any wire 1 um wide or more, which would hold
+  two nets on one layer to 33% each, while lines under 0.5 um may stand
+  0.06 um apart.
+* Over the tile rows the lines carry ``VDD_TILE`` and ``VSS``, over the
+  spine ``VDD`` and ``VSS``. The ``VSS`` lines of M9 run the full height.
+  The ``VDD_TILE`` lines of M9 over the channels cross the spine and join
+  the two tile rows.
+* M7 holds only short straps, 0.288 um wide at a 10.8 um pitch, that take
+  M8 down onto M6, over each tile onto its supply pins and across the spine
+  onto the spine's own M6.
+
+The die of 388.8 x 209.52 um takes eight columns of bumps at
+x = 19.4 + 50 k um, in three rows on the spine's centre line (y = 104.76 um)
+and 50 um above and below it, so 24 sites in all. Every tile lies under two
+sites of its row. One of them carries ``VDD_TILE`` and the other ``VSS``,
+alternating between the two rows, and the spine row holds four ``VDD`` and
+four ``VSS`` sites:
+
+=====  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+row    x 19.4      69.4        119.4       169.4       219.4       269.4       319.4       369.4
+=====  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+north  VDD_TILE    VSS         VDD_TILE    VSS         VDD_TILE    VSS         VDD_TILE    VSS
+spine  VSS         VDD         VSS         VDD         VDD         VSS         VDD         VSS
+south  VSS         VDD_TILE    VSS         VDD_TILE    VSS         VDD_TILE    VSS         VDD_TILE
+=====  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+That is 8 ``VDD_TILE``, 4 ``VDD`` and 12 ``VSS`` sites. ``VDD`` needs a
+fourth site for the length of the spine rather than for its current.
+
+We take the currents from the workload run of the bench. The toggle rates
+of every register over its 5 us window are set on the placed netlists at
+SS, and the timer carries them through the logic. That gives 26.8 mW a tile
+and 19.0 mW for the top, so at 0.63 V 42.5 mA a tile, 340 mA on
+``VDD_TILE``, 30 mA on ``VDD`` and 370 mA on ``VSS``.
+
+The kit's extraction rules give M8 and M9 8.45 and 8.89 ohm per um at
+40 nm, or 0.34 and 0.36 ohm per square. We use 0.4 ohm per square for both,
+the value of the sign-off extraction, so that each mesh at 44% has
+0.91 ohm per square along its lines. Along a tile row ``VDD_TILE`` flows in
+x on M8. The row is 83.7 um tall and draws 0.45 mA per um of its length,
+which gives 0.011 ohm per um. Halfway between two ``VDD_TILE`` bumps 100 um
+apart the drop is 0.011 x 0.45 mA x (50 um)^2 / 2 = 6.1 mV (0.97%), and at
+the open end of the row, 59 um beyond its last bump, 8.5 mV (1.4%).
+
+A finite-difference model of both meshes over the whole die, with each pad
+as a 20 um square, adds the spreading from the pads:
+
+==========  =======  =====  ========================  ====================
+rail        current  bumps  drop at the workload      at 33% coverage
+==========  =======  =====  ========================  ====================
+VDD_TILE    340 mA   8      10.7 mV (1.70%)           2.27%
+VSS         370 mA   12     7.9 mV (1.26%)            1.68%
+VDD         30 mA    4      5.8 mV (0.93%)            1.24%
+==========  =======  =====  ========================  ====================
+
+The top's share is 2.1% (13.2 mV) at the workload, so the meshes leave
+about 0.4% for the vias, M7 and the spine's M6 and M5, which the model
+leaves out and the sign-off run counts. Each bump goes to sign-off as feed
+points along its own net's M9 lines under the pad.
+
 Tile port budgets
 -----------------
 
@@ -577,3 +647,13 @@ The design has no multicycle path. The exceptions in the constraints are:
 * Case analysis holds ``test_mode`` and the scan enables per mode, and in
   ``bypass`` the sequencer's clamp and select registers, which stay set while
   the tiles are off.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit dd3a488. At that point the bench passed every run
+on both levels, line coverage of the top's runs was 98.8% and branch coverage
+96.7%, and the mutation runs caught 28 of 30 drawn mutants and 20 of 20 in
+control logic. Coverage and mutants run in CI from here on. A later change to
+``rtl/`` needs a reason from a sign-off report, a review finding or a failing
+test, named in its commit message.
