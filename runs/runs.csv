@@ -7,3 +7,7 @@ tile-synth-3,0bc6be7,nbic_tile,synthesis,1,,,,,3538.7,23293,"committed tile RTL;
 top-synth-2,0bc6be7,nbic_top,synthesis,0,,,,,3142.1,21483,"committed top RTL, tiles as black boxes; 5445 flops; SLVT 2.0%; early sign-off on this netlist passes sdc, constrained and exceptions in all four modes"
 tile-route-1,dd3a488+flow,nbic_tile,detail route,50.9,0,6.1,0,0,4182.5,26408,"first routed tile; clock tree stage +48.6/+10.0 ps, global route +40.5/+10.3 ps with 0 overflow at 23% usage; router figures on extracted wires; sign-off of slack, electrical, clocks, routing, placement and grid: setup +62.0 ps SS, hold +4.4 ps FF, port_buffers fails on 99 ports"
 tile-route-2,dd3a488+flow,nbic_tile,sign-off,36.1,0,7.5,0,0,4196.9,26705,"every port buffered after the stitch; clock tree stage +46.7/+10.0 ps, global route +21.5/+10.5 ps, router +28.7/+8.7 ps; whole sign-off passes every check but record; IR 0.257% of 0.3%; 7.22 mW at SS; 0 DRC markers beyond the 11,906 of stock rules"
+top-route-1,f96b191+flow,nbic_top,global route,-320.9,,-41.0,2308,,4574.3,29313,"first top routes on the placed tile views; overflow 1214, then 2308 with the port buffers fixed at their pins: repeaters in the channels beside the tiles joined across tiles that close every horizontal layer; a run of channel rows removed gave 134 and the spine at 80 rows 0"
+top-route-2,f96b191+flow,nbic_top,detail route,-43.9,-45.5,9.2,0,3075,4880.9,34663,"crosstalk cures of the repairs off (12,671 buffers in 11,319 nets before); 1448 M6 shorts at the tile pins, whose M5 ends lie under the abstract's obstructions 23 nm beyond the outline"
+top-route-3,f96b191+flow,nbic_top,detail route,-43.0,-43.0,6.1,0,0,4970.0,37612,"top reads a copy of the tile abstract with M3-M6 obstructions held to the outline; routes clean, but sign-off's check_placement crashes on rows missing beside the tiles"
+top-route-4,f96b191+flow,nbic_top,detail route,-39.3,-39.3,2.5,0,0,4674.2,32523,"channel rows kept under blockages without taps; placement density 0.55 (west half of the spine at 69% in 20 um bins at 0.62); router spread off track clears the last 34 violations at x=120 um; entry slack +25.9 ps on paths timed at speed; flow WNS is test_mode to tile_rail_en, constant in every sign-off mode; reg_clk 12 delay stages"

@@ -1,4 +1,4 @@
-set input 9_final
+set input [expr {[info exists ::env(ABSTRACT_INPUT)] ? $::env(ABSTRACT_INPUT) : "9_final"}]
 set tree_built 1
 source $::env(FLOW_DIR)/common/load.tcl
 

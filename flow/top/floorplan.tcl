@@ -66,9 +66,42 @@ dict for {pair inst} $tiles {
 }
 
 # ROWS AND TAPS
-# Rows are cut around the tiles, leaving the spine and the channels.
+# Rows are cut around the tiles. The channels beside the tiles then carry
+# wires only: a repeater there would sit between two tiles that close every
+# horizontal layer, and its wires could leave only by the spine or the die
+# edge. Their rows stay, because the placement checks index every row of
+# the core, but they lose their taps and are covered by blockages. The
+# spine and the channels along the south and north edges keep their cells.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $tile_halo -halo_width_y $tile_halo
+
+set beside_tiles {}
+for {set column 0} {$column <= $columns} {incr column} {
+  set left [expr {round($column * $pitch * $dbu)}]
+  set right [expr {round(($column * $pitch + $channel) * $dbu)}]
+  foreach bottom [list $edge $spine_top] {
+    set lower [expr {round($bottom * $dbu)}]
+    set upper [expr {round(($bottom + $tile_height) * $dbu)}]
+    lappend beside_tiles [list $left $lower $right $upper]
+    odb::dbBlockage_create $block $left $lower $right $upper
+  }
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach strip $beside_tiles {
+    lassign $strip left lower right upper
+    if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] >= $lower && [$box yMax] <= $upper} {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+puts "channels: $removed taps removed beside the tiles"
 
 # SUPPLIES
 # Tiles take the switched rail on their VDD pins. Ground is shared.
@@ -129,6 +162,96 @@ foreach inst [$block getInsts] {
     $group addInst $inst
   }
 }
+
+# PORT BUFFERS
+# Each input is buffered at its pin and the buffer is fixed there, so that
+# the placer cannot draw it into a channel halfway to its load, from where
+# the route would have to cross a tile on layers that the tile closes. The
+# clocks get their trees instead.
+proc free_site {row x width} {
+  global occupied
+  set site_width [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set box [$row getBBox]
+  set taken [expr {[dict exists $occupied [$box yMin]] ? [dict get $occupied [$box yMin]] : {}}]
+  set start [expr {$origin + round(($x - $width / 2.0 - $origin) / $site_width) * $site_width}]
+  for {set step 0} {$step < 200} {incr step} {
+    foreach candidate [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
+      if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
+        continue
+      }
+      set free 1
+      foreach span $taken {
+        if {[lindex $span 0] < $candidate + $width && [lindex $span 1] > $candidate} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return $candidate
+      }
+    }
+  }
+  return ""
+}
+
+# sites taken by taps, by the lower edge of their row
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+set port_buffer_master [[ord::get_db] findMaster $port_buffer]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk reg_clk}} {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  # the nearest row with a free site, searched outward from the pin
+  set rows [lsort -real -index 0 [lmap row [$block getRows] {
+    set row_box [$row getBBox]
+    set gap_x [expr {max([$row_box xMin] - $pin_x, $pin_x - [$row_box xMax], 0)}]
+    set gap_y [expr {max([$row_box yMin] - $pin_y, $pin_y - [$row_box yMax], 0)}]
+    list [expr {hypot($gap_x, $gap_y)}] $row
+  }]]
+  set placed 0
+  foreach entry [lrange $rows 0 5] {
+    set row [lindex $entry 1]
+    set x [free_site $row $pin_x [$port_buffer_master getWidth]]
+    if {$x ne ""} {
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    error "no free site near the pin [$bterm getName]"
+  }
+
+  set net [$bterm getNet]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer_master input_$name]
+  set buffered_net [odb::dbNet_create $block buffered_$name]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered_net
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $x [lindex [$row getOrigin] 1]
+  $buffer setPlacementStatus FIRM
+  dict lappend occupied [lindex [$row getOrigin] 1] [list $x [expr {$x + [$port_buffer_master getWidth]}]]
+  incr buffered
+}
+global_connect
+puts "port buffers: $buffered inputs buffered at their pins"
 
 write_db $::env(BUILD_DIR)/1_floorplan.odb
 write_def $::env(BUILD_DIR)/1_floorplan.def

@@ -9,7 +9,7 @@ set row_height 0.27
 set x_step 0.432
 set channel_steps 24             ;# 10.368 um between columns and at the east and west edges
 set edge_rows 38                 ;# 10.26 um at the south and north edges
-set spine_rows 74                ;# 19.98 um
+set spine_rows 80                ;# 21.6 um, for the wires that run the length of the spine
 set tile_halo 0.54               ;# rows stop this far from a tile
 set tile_master nbic_tile
 
@@ -33,15 +33,59 @@ set pins_above {test_mode scan_en_aon scan_en_tile scan_aon_in scan_aon_out scan
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# POWER GRID
+# Rails and M5/M6 straps follow the tile's grid, in the spine and the
+# channels. M7 carries only short straps that take M8 down onto M6, over
+# each tile onto its supply pins and across the spine onto its own M6.
+# M8 and M9 are meshes of narrow lines at close spacing, because the kit
+# asks 1 um of space beside any wire 1 um wide or more. Over the tile rows
+# they carry VDD_TILE and VSS, over the spine VDD and VSS.
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 2.7
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 2.7
+set m7_strap_width 0.288
+set m7_strap_spacing 0.256
+set m7_strap_pitch 10.8
+set m7_strap_offset 2.7
+set mesh_width 0.48              ;# below 0.5 um, so that the lines may stand 0.06 um apart
+set mesh_pitch 1.08              ;# one line of each net
+set mesh_offset 0.3
+set mesh_gap 0.5                 ;# between lines of two nets that meet end to end at the spine
+set grid_halo 0.27              ;# core straps stop short of the tiles, whose own M5 straps reach past their edges
+
+# BUMPS
+# A 50 um array on M9 with a row on the spine's centre line and one 50 um
+# above and below it. Columns run west to east. Over each tile one site
+# carries VDD_TILE and the other VSS, in a checkerboard between the rows.
+set bump_pitch 50.0
+set bump_pad 20.0                ;# pad edge in um, fed over the M9 lines below it
+set bump_feed_step 10.0          ;# um between feed points along a line under a pad
+set bump_rows {
+  north {VDD_TILE VSS VDD_TILE VSS VDD_TILE VSS VDD_TILE VSS}
+  spine {VSS VDD VSS VDD VDD VSS VDD VSS}
+  south {VSS VDD_TILE VSS VDD_TILE VSS VDD_TILE VSS VDD_TILE}
+}
+
 # ROUTING
+# M8 and M9 carry only supplies.
 set signal_layers M1-M7
 set clock_layers M4-M7
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # PLACEMENT
 # The top's own logic is held in the spine. Buffers that repair adds later
 # may also use the channels.
-set place_density 0.62
-set buffer_inputs 1              ;# each input is buffered at its pin
+set place_density 0.55              ;# evens out the spine, whose west half filled to 69% in 20 um bins at 0.62
+set buffer_inputs 0              ;# the floorplan buffers each input at its pin
+set port_buffer BUFx4_ASAP7_75t_R
 
 # SCAN
 # The scan-enable pipeline registers stay plain flops, and the scan flops of
@@ -55,6 +99,13 @@ set scan_exclude {scan_en_aon_q* scan_en_tile_q*}
 set scan_not_last {*first_stage*}
 set scan_lanes 8
 
-# CLOCK ESTIMATE
+# CLOCK TREE
+# The tree is estimated on the placed design first and then built for good
+# on the grid.
 set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set reg_clk_delay_cell BUFx4_ASAP7_75t_R
+set reg_clk_step 20              ;# ps that one delay stage adds at the slow corner
+set setup_margin 10              ;# ps kept at the slow corner for what routing may take
+set hold_margin 15               ;# ps at both corners; 10 left one shift path 0.04 ps short at sign-off
+set route_slack_floor -20        ;# ps of setup at global route below which detailed routing does not start
