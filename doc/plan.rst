@@ -455,11 +455,14 @@ Floorplan
   rows after detailed placement. The first estimate was 80 x 75.06 um (278
   rows) and a die of 370 x 190 um. After the first synthesis the scan netlist
   holds 3,849 um2 of cells, so with 4% for taps and repair the tile is
-  84.240 x 83.700 um (310 rows) and the die 388.800 x 207.900 um (1.87:1).
+  84.240 x 83.700 um (310 rows). With the spine of 80 rows that routing
+  needed, the die is 388.800 x 209.520 um (1.86:1).
   The tile height is an even number of 0.27 um rows, so mirrored copies keep
   their rails.
-* A horizontal always-on spine of 74 rows (19.98 um) runs the full width, with
-  four tiles above and four below. Channels lie on the site and row grid:
+* A horizontal always-on spine of 80 rows (21.60 um) runs the full width,
+  with four tiles above and four below. At 74 rows (19.98 um) the global
+  route overflowed where the register file's, the scanner's and the pair
+  slices' wires run side by side (``runs/top-route-1.rst``). Channels lie on the site and row grid:
   10.368 um (24 sites of 0.432 um) between columns and at the east and west
   edges, 10.26 um (38 rows) at the south and north edges, at most 12 um
   everywhere. They hold only always-on rows for repeaters.
