@@ -45,6 +45,7 @@ load_ff = 10
 name = "nbic_tile"
 lef = "build/nbic_top/tile_abstract.lef"
 gds = "build/nbic_tile/9_final.gds"
+report = "build/signoff/nbic_tile/report.json"
 lib = { slow = "build/nbic_tile/nbic_tile_SS.lib", typical = "build/nbic_tile/nbic_tile_TT.lib", fast = "build/nbic_tile/nbic_tile_FF.lib" }
 
 [[crossing]]

@@ -12,18 +12,19 @@ is ASAP7 at 800 MHz, timed at SS 0.63 V 100 C with 5% OCV.
 
 The block is **not signed off**. The tile's whole sign-off run gives SIGNOFF
 PASS (commit 4d6154e, `runs/signoff-tile-1.rst`). The top is routed with no
-overflow and no router violation (commit 9255440, `runs/top-route-1.rst`), but
-its whole sign-off run has not finished, so its figures below are the timing
-sessions of that unfinished run and the plan's estimates, not verdicts. Other
+overflow and no router violation (commit 9255440, `runs/top-route-1.rst`), and
+its first whole sign-off run (`runs/signoff-top-1.rst`) leaves seven checks
+unable to read its final netlist, three DRC markers and one shift hold
+endpoint open. Other
 figures come from the runs named in `runs/runs.csv` and the bench at commit
 45613ff.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| setup slack at SS, all modes | 0 | +36.1 ps | +36.6 ps (timing sessions only) | sign-off |
-| hold slack at FF, all modes | 0 | +7.5 ps | +1.7 ps, but -0.04 ps in shift (timing sessions only) | sign-off |
-| static IR drop at the workload | 0.3% tile, 2.1% top | 0.257% | not run; 1.70% by the plan's mesh model | sign-off, plan |
-| DRC beyond a stock block's, LVS trace | none | none, clean | not finished | sign-off |
+| setup slack at SS, all modes | 0 | +36.1 ps | +36.6 ps | sign-off |
+| hold slack at FF, all modes | 0 | +7.5 ps | +1.7 ps, but -0.04 ps on one endpoint in shift | sign-off |
+| static IR drop at the workload | 0.3% tile, 2.1% top | 0.257% | could not run; 1.70% on VDD_TILE by the plan's mesh model | sign-off, plan |
+| DRC beyond a stock block's, LVS trace | none | none, clean | 3 V0.M1.AUX.3 markers; LVS trace clean | sign-off |
 | throughput | 1 sample per pair per cycle | 1.0 | 1.0 | bench `workload` |
 | sample latency, ports included | 18 cycles | 14 at its ports | 16 | bench `workload` |
 | slicer error to updated coefficient | 8 cycles | 4 at its ports | 6 | tile bench `latency` |
@@ -44,9 +45,11 @@ with their shift simulation, the four-state reset check, the tile from RTL to
 a GDS that passes every sign-off check, and the top routed with no overflow
 and no router violation.
 
-Open: every row of `signoff/pending`, all of them the top's. The top's whole
-sign-off run, its IR drop at SS with the bump map, DRC and LVS of the merged
-GDS, and one hold endpoint in shift at FF (-0.04 ps) are still to be closed.
+Open: every row of `signoff/pending`, all of them the top's. The top's final
+netlist names 247 input buffers like their nets, which keeps gatesim, equiv,
+rtl, structure, crossings, power and IR from running; three DRC markers in the
+spine, one hold endpoint in shift at FF (-0.04 ps) and an unbounded clk to
+reg_clk scan path are to be closed, then the top recorded.
 
 ## Using it
 
