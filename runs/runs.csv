@@ -13,3 +13,4 @@ top-route-3,f96b191+flow,nbic_top,detail route,-43.0,-43.0,6.1,0,0,4970.0,37612,
 top-route-4,f96b191+flow,nbic_top,detail route,-39.3,-39.3,2.5,0,0,4674.2,32523,"channel rows kept under blockages without taps; placement density 0.55 (west half of the spine at 69% in 20 um bins at 0.62); router spread off track clears the last 34 violations at x=120 um; entry slack +25.9 ps on paths timed at speed; flow WNS is test_mode to tile_rail_en, constant in every sign-off mode; reg_clk 12 delay stages"
 tile-signoff-1,4d6154e,nbic_tile,sign-off,36.1,0,7.5,0,0,4196.9,26705,"SIGNOFF PASS: 27 checks passed, 7 not applicable; IR 0.257% of 0.3%"
 top-signoff-1,9255440,nbic_top,sign-off,36.6,0,-0.04,0,3,4629.6,32523,"whole run FAIL on stale pending rows; 7 checks could not read the final netlist (input buffers named like their nets); 3 V0.M1.AUX.3 DRC markers; shift hold -0.04 ps at FF on one endpoint"
+flat-timing-1,30a7fd5,both,flat timing,28.6,0,9.6,,,,,"routed tile (9_final) in the routed top (10_final), extracted SPEF of each, every mode at SS and FF, 0 unannotated nets"

@@ -163,8 +163,9 @@ FLAT_DIR := $(SCAN_DIR)/flat
 FLAT_MODES := func bypass shift capture
 FLAT_CORNERS := SS FF
 
-level_final = $(and $(wildcard build/$(1)/9_final.v),$(wildcard build/$(1)/9_final.spef))
-level_timing_files = $(if $(call level_final,$(1)),build/$(1)/9_final.v build/$(1)/9_final.spef,\
+final_stage = $(if $(filter nbic_top,$(1)),10_final,9_final)
+level_final = $(and $(wildcard build/$(1)/$(call final_stage,$(1)).v),$(wildcard build/$(1)/$(call final_stage,$(1)).spef))
+level_timing_files = $(if $(call level_final,$(1)),build/$(1)/$(call final_stage,$(1)).v build/$(1)/$(call final_stage,$(1)).spef,\
   $(SCAN_DIR)/$(1)_5_clock_estimate.v $(SCAN_DIR)/$(1)_5_clock_estimate.spef)
 FLAT_TILE := $(call level_timing_files,nbic_tile)
 FLAT_TOP := $(call level_timing_files,nbic_top)

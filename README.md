@@ -25,6 +25,7 @@ figures come from the runs named in `runs/runs.csv` and the bench at commit
 | hold slack at FF, all modes | 0 | +7.5 ps | +1.7 ps, but -0.04 ps on one endpoint in shift | sign-off |
 | static IR drop at the workload | 0.3% tile, 2.1% top | 0.257% | could not run; 1.70% on VDD_TILE by the plan's mesh model | sign-off, plan |
 | DRC beyond a stock block's, LVS trace | none | none, clean | 3 V0.M1.AUX.3 markers; LVS trace clean | sign-off |
+| flat timing across the levels, every mode | 0 | setup +28.6 ps at SS, hold +9.6 ps at FF on the routed tile inside the routed top | | `make flat-timing` |
 | throughput | 1 sample per pair per cycle | 1.0 | 1.0 | bench `workload` |
 | sample latency, ports included | 18 cycles | 14 at its ports | 16 | bench `workload` |
 | slicer error to updated coefficient | 8 cycles | 4 at its ports | 6 | tile bench `latency` |
