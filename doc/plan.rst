@@ -516,12 +516,14 @@ two meshes above them.
   two nets on one layer to 33% each, while lines under 0.5 um may stand
   0.06 um apart.
 * Over the tile rows the lines carry ``VDD_TILE`` and ``VSS``, over the
-  spine ``VDD`` and ``VSS``. The ``VSS`` lines of M9 run the full height.
-  The ``VDD_TILE`` lines of M9 over the channels cross the spine and join
-  the two tile rows.
+  spine and the edge channels ``VDD`` and ``VSS``. The ``VSS`` lines of M9
+  run the full height. The other M9 lines over the channels between the
+  tiles carry ``VDD`` the full height, from the spine to the edge channels,
+  and every eighth of those over a tile carries ``VDD_TILE`` across the
+  spine to join the two tile rows.
 * M7 holds only short straps, 0.288 um wide at a 10.8 um pitch, that take
   M8 down onto M6, over each tile onto its supply pins and across the spine
-  onto the spine's own M6.
+  and the edge channels onto their own M6.
 
 The die of 388.8 x 209.52 um takes eight columns of bumps at
 x = 19.4 + 50 k um, in three rows on the spine's centre line (y = 104.76 um)
@@ -571,6 +573,24 @@ The top's share is 2.1% (13.2 mV) at the workload, so the meshes leave
 about 0.4% for the vias, M7 and the spine's M6 and M5, which the model
 leaves out and the sign-off run counts. Each bump goes to sign-off as feed
 points along its own net's M9 lines under the pad.
+
+The routed levels draw less than the estimate. The tile's sign-off run
+measures 7.22 mW a tile at the workload and the top's own cells 10.2 mW,
+67.9 mW in all, and the top's sign-off IR run on its routed grid gives:
+
+==========  ======================
+rail        drop at the workload
+==========  ======================
+VDD_TILE    3.57 mV (0.57%)
+VSS         3.85 mV (0.61%)
+VDD         5.21 mV (0.83%)
+==========  ======================
+
+The worst ``VDD`` and ``VSS`` points lie among the hold buffers of the
+channel along the north edge. While the edge channels were fed by the M5
+straps of the channels alone, the root buffer of the ``clk`` tree in the
+south channel saw 7.07% on ``VDD``, so the meshes and M7 now cover the edge
+channels too.
 
 Tile port budgets
 -----------------

@@ -14,3 +14,5 @@ top-route-4,f96b191+flow,nbic_top,detail route,-39.3,-39.3,2.5,0,0,4674.2,32523,
 tile-signoff-1,4d6154e,nbic_tile,sign-off,36.1,0,7.5,0,0,4196.9,26705,"SIGNOFF PASS: 27 checks passed, 7 not applicable; IR 0.257% of 0.3%"
 top-signoff-1,9255440,nbic_top,sign-off,36.6,0,-0.04,0,3,4629.6,32523,"whole run FAIL on stale pending rows; 7 checks could not read the final netlist (input buffers named like their nets); 3 V0.M1.AUX.3 DRC markers; shift hold -0.04 ps at FF on one endpoint"
 flat-timing-1,30a7fd5,both,flat timing,28.6,0,9.6,,,,,"routed tile (9_final) in the routed top (10_final), extracted SPEF of each, every mode at SS and FF, 0 unannotated nets"
+top-route-5,1bdf248+flow,nbic_top,sign-off,44.1,0,0.8,0,0,,32822,"input buffers and their nets named apart (input_* and buffered_*); hold margin 15 ps; partial sign-off of rtl, structure, crossings, equiv, power, ir, parasitics, slack, constrained and gatesim: rtl, equiv, gatesim, parasitics, power and slack pass; ir 7.07% VDD and 6.91% VSS in the south edge channel; 67.96 mW"
+top-route-6,1bdf248+flow,nbic_top,sign-off,41.0,0,-0.33,0,0,4683.5,32831,"M8, M9 and M7 of VDD and VSS over the edge channels, M9 VDD over the channels between tiles, VDD_TILE across the spine on every eighth M9 line over a tile; partial sign-off of grid, routing, power, ir and slack: IR 0.57% VDD_TILE, 0.61% VSS, 0.83% VDD against 2.1%; hold -0.33 ps at FF on pair0_in_data[2], 2 endpoints"

@@ -89,8 +89,8 @@ sources.VSS = [
   ["M9", 309.960, 49.760], ["M9", 309.960, 59.760], ["M9", 311.040, 49.760], ["M9", 311.040, 59.760], ["M9", 312.120, 49.760], ["M9", 312.120, 59.760], ["M9", 313.200, 49.760], ["M9", 313.200, 59.760], ["M9", 314.280, 49.760], ["M9", 314.280, 59.760], ["M9", 315.360, 49.760], ["M9", 315.360, 59.760], ["M9", 316.440, 49.760], ["M9", 316.440, 59.760], ["M9", 317.520, 49.760], ["M9", 317.520, 59.760], ["M9", 318.600, 49.760], ["M9", 318.600, 59.760], ["M9", 319.680, 49.760], ["M9", 319.680, 59.760], ["M9", 320.760, 49.760], ["M9", 320.760, 59.760], ["M9", 321.840, 49.760], ["M9", 321.840, 59.760], ["M9", 322.920, 49.760], ["M9", 322.920, 59.760], ["M9", 324.000, 49.760], ["M9", 324.000, 59.760], ["M9", 325.080, 49.760], ["M9", 325.080, 59.760], ["M9", 326.160, 49.760], ["M9", 326.160, 59.760], ["M9", 327.240, 49.760], ["M9", 327.240, 59.760], ["M9", 328.320, 49.760], ["M9", 328.320, 59.760], ["M9", 329.400, 49.760], ["M9", 329.400, 59.760],
 ]
 sources.VDD = [
-  ["M9", 59.940, 99.760], ["M9", 59.940, 109.760], ["M9", 61.020, 99.760], ["M9", 61.020, 109.760], ["M9", 62.100, 99.760], ["M9", 62.100, 109.760], ["M9", 63.180, 99.760], ["M9", 63.180, 109.760], ["M9", 64.260, 99.760], ["M9", 64.260, 109.760], ["M9", 65.340, 99.760], ["M9", 65.340, 109.760], ["M9", 66.420, 99.760], ["M9", 66.420, 109.760], ["M9", 67.500, 99.760], ["M9", 67.500, 109.760], ["M9", 68.580, 99.760], ["M9", 68.580, 109.760], ["M9", 69.660, 99.760], ["M9", 69.660, 109.760], ["M9", 70.740, 99.760], ["M9", 70.740, 109.760], ["M9", 71.820, 99.760], ["M9", 71.820, 109.760], ["M9", 72.900, 99.760], ["M9", 72.900, 109.760], ["M9", 73.980, 99.760], ["M9", 73.980, 109.760], ["M9", 75.060, 99.760], ["M9", 75.060, 109.760], ["M9", 76.140, 99.760], ["M9", 76.140, 109.760], ["M9", 77.220, 99.760], ["M9", 77.220, 109.760], ["M9", 78.300, 99.760], ["M9", 78.300, 109.760], ["M9", 79.380, 99.760], ["M9", 79.380, 109.760],
-  ["M9", 160.380, 99.760], ["M9", 160.380, 109.760], ["M9", 161.460, 99.760], ["M9", 161.460, 109.760], ["M9", 162.540, 99.760], ["M9", 162.540, 109.760], ["M9", 163.620, 99.760], ["M9", 163.620, 109.760], ["M9", 164.700, 99.760], ["M9", 164.700, 109.760], ["M9", 165.780, 99.760], ["M9", 165.780, 109.760], ["M9", 166.860, 99.760], ["M9", 166.860, 109.760], ["M9", 167.940, 99.760], ["M9", 167.940, 109.760], ["M9", 169.020, 99.760], ["M9", 169.020, 109.760], ["M9", 170.100, 99.760], ["M9", 170.100, 109.760], ["M9", 171.180, 99.760], ["M9", 171.180, 109.760], ["M9", 172.260, 99.760], ["M9", 172.260, 109.760], ["M9", 173.340, 99.760], ["M9", 173.340, 109.760], ["M9", 174.420, 99.760], ["M9", 174.420, 109.760], ["M9", 175.500, 99.760], ["M9", 175.500, 109.760], ["M9", 176.580, 99.760], ["M9", 176.580, 109.760], ["M9", 177.660, 99.760], ["M9", 177.660, 109.760], ["M9", 178.740, 99.760], ["M9", 178.740, 109.760],
-  ["M9", 210.060, 99.760], ["M9", 210.060, 109.760], ["M9", 211.140, 99.760], ["M9", 211.140, 109.760], ["M9", 212.220, 99.760], ["M9", 212.220, 109.760], ["M9", 213.300, 99.760], ["M9", 213.300, 109.760], ["M9", 214.380, 99.760], ["M9", 214.380, 109.760], ["M9", 215.460, 99.760], ["M9", 215.460, 109.760], ["M9", 216.540, 99.760], ["M9", 216.540, 109.760], ["M9", 217.620, 99.760], ["M9", 217.620, 109.760], ["M9", 218.700, 99.760], ["M9", 218.700, 109.760], ["M9", 219.780, 99.760], ["M9", 219.780, 109.760], ["M9", 220.860, 99.760], ["M9", 220.860, 109.760], ["M9", 221.940, 99.760], ["M9", 221.940, 109.760], ["M9", 223.020, 99.760], ["M9", 223.020, 109.760], ["M9", 224.100, 99.760], ["M9", 224.100, 109.760], ["M9", 225.180, 99.760], ["M9", 225.180, 109.760], ["M9", 226.260, 99.760], ["M9", 226.260, 109.760], ["M9", 227.340, 99.760], ["M9", 227.340, 109.760], ["M9", 228.420, 99.760], ["M9", 228.420, 109.760],
-  ["M9", 309.420, 99.760], ["M9", 309.420, 109.760], ["M9", 310.500, 99.760], ["M9", 310.500, 109.760], ["M9", 311.580, 99.760], ["M9", 311.580, 109.760], ["M9", 312.660, 99.760], ["M9", 312.660, 109.760], ["M9", 313.740, 99.760], ["M9", 313.740, 109.760], ["M9", 314.820, 99.760], ["M9", 314.820, 109.760], ["M9", 315.900, 99.760], ["M9", 315.900, 109.760], ["M9", 316.980, 99.760], ["M9", 316.980, 109.760], ["M9", 318.060, 99.760], ["M9", 318.060, 109.760], ["M9", 319.140, 99.760], ["M9", 319.140, 109.760], ["M9", 320.220, 99.760], ["M9", 320.220, 109.760], ["M9", 321.300, 99.760], ["M9", 321.300, 109.760], ["M9", 322.380, 99.760], ["M9", 322.380, 109.760], ["M9", 323.460, 99.760], ["M9", 323.460, 109.760], ["M9", 324.540, 99.760], ["M9", 324.540, 109.760], ["M9", 325.620, 99.760], ["M9", 325.620, 109.760], ["M9", 326.700, 99.760], ["M9", 326.700, 109.760], ["M9", 327.780, 99.760], ["M9", 327.780, 109.760], ["M9", 328.860, 99.760], ["M9", 328.860, 109.760],
+  ["M9", 59.940, 99.760], ["M9", 59.940, 109.760], ["M9", 61.020, 99.760], ["M9", 61.020, 109.760], ["M9", 63.180, 99.760], ["M9", 63.180, 109.760], ["M9", 64.260, 99.760], ["M9", 64.260, 109.760], ["M9", 65.340, 99.760], ["M9", 65.340, 109.760], ["M9", 66.420, 99.760], ["M9", 66.420, 109.760], ["M9", 67.500, 99.760], ["M9", 67.500, 109.760], ["M9", 68.580, 99.760], ["M9", 68.580, 109.760], ["M9", 69.660, 99.760], ["M9", 69.660, 109.760], ["M9", 71.820, 99.760], ["M9", 71.820, 109.760], ["M9", 72.900, 99.760], ["M9", 72.900, 109.760], ["M9", 73.980, 99.760], ["M9", 73.980, 109.760], ["M9", 75.060, 99.760], ["M9", 75.060, 109.760], ["M9", 76.140, 99.760], ["M9", 76.140, 109.760], ["M9", 77.220, 99.760], ["M9", 77.220, 109.760], ["M9", 78.300, 99.760], ["M9", 78.300, 109.760],
+  ["M9", 160.380, 99.760], ["M9", 160.380, 109.760], ["M9", 161.460, 99.760], ["M9", 161.460, 109.760], ["M9", 162.540, 99.760], ["M9", 162.540, 109.760], ["M9", 163.620, 99.760], ["M9", 163.620, 109.760], ["M9", 164.700, 99.760], ["M9", 164.700, 109.760], ["M9", 165.780, 99.760], ["M9", 165.780, 109.760], ["M9", 167.940, 99.760], ["M9", 167.940, 109.760], ["M9", 169.020, 99.760], ["M9", 169.020, 109.760], ["M9", 170.100, 99.760], ["M9", 170.100, 109.760], ["M9", 171.180, 99.760], ["M9", 171.180, 109.760], ["M9", 172.260, 99.760], ["M9", 172.260, 109.760], ["M9", 173.340, 99.760], ["M9", 173.340, 109.760], ["M9", 174.420, 99.760], ["M9", 174.420, 109.760], ["M9", 176.580, 99.760], ["M9", 176.580, 109.760], ["M9", 177.660, 99.760], ["M9", 177.660, 109.760], ["M9", 178.740, 99.760], ["M9", 178.740, 109.760],
+  ["M9", 210.060, 99.760], ["M9", 210.060, 109.760], ["M9", 211.140, 99.760], ["M9", 211.140, 109.760], ["M9", 213.300, 99.760], ["M9", 213.300, 109.760], ["M9", 214.380, 99.760], ["M9", 214.380, 109.760], ["M9", 215.460, 99.760], ["M9", 215.460, 109.760], ["M9", 216.540, 99.760], ["M9", 216.540, 109.760], ["M9", 217.620, 99.760], ["M9", 217.620, 109.760], ["M9", 218.700, 99.760], ["M9", 218.700, 109.760], ["M9", 219.780, 99.760], ["M9", 219.780, 109.760], ["M9", 221.940, 99.760], ["M9", 221.940, 109.760], ["M9", 223.020, 99.760], ["M9", 223.020, 109.760], ["M9", 224.100, 99.760], ["M9", 224.100, 109.760], ["M9", 225.180, 99.760], ["M9", 225.180, 109.760], ["M9", 226.260, 99.760], ["M9", 226.260, 109.760], ["M9", 227.340, 99.760], ["M9", 227.340, 109.760], ["M9", 228.420, 99.760], ["M9", 228.420, 109.760],
+  ["M9", 309.420, 99.760], ["M9", 309.420, 109.760], ["M9", 310.500, 99.760], ["M9", 310.500, 109.760], ["M9", 311.580, 99.760], ["M9", 311.580, 109.760], ["M9", 312.660, 99.760], ["M9", 312.660, 109.760], ["M9", 313.740, 99.760], ["M9", 313.740, 109.760], ["M9", 314.820, 99.760], ["M9", 314.820, 109.760], ["M9", 315.900, 99.760], ["M9", 315.900, 109.760], ["M9", 318.060, 99.760], ["M9", 318.060, 109.760], ["M9", 319.140, 99.760], ["M9", 319.140, 109.760], ["M9", 320.220, 99.760], ["M9", 320.220, 109.760], ["M9", 321.300, 99.760], ["M9", 321.300, 109.760], ["M9", 322.380, 99.760], ["M9", 322.380, 109.760], ["M9", 323.460, 99.760], ["M9", 323.460, 109.760], ["M9", 324.540, 99.760], ["M9", 324.540, 109.760], ["M9", 326.700, 99.760], ["M9", 326.700, 109.760], ["M9", 327.780, 99.760], ["M9", 327.780, 109.760], ["M9", 328.860, 99.760], ["M9", 328.860, 109.760],
 ]

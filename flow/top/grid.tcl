@@ -8,18 +8,33 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
-# SPINE AND TILE COLUMNS
+# SPINE, TILE ROWS AND TILE COLUMNS
 set spine [lindex [[$block findRegion spine] getBoundaries] 0]
 set spine_bottom [expr {double([$spine yMin]) / $dbu}]
 set spine_top [expr {double([$spine yMax]) / $dbu}]
 set tile_columns {}
+set tile_bottom $die_height
+set tile_top 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tile_master} {
     set box [$inst getBBox]
     lappend tile_columns [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    set tile_bottom [expr {min($tile_bottom, double([$box yMin]) / $dbu)}]
+    set tile_top [expr {max($tile_top, double([$box yMax]) / $dbu)}]
   }
 }
 set tile_columns [lsort -unique -real -index 0 $tile_columns]
+
+# Bands of the die from south to north, with the supply that their cells
+# or tiles take. The always-on bands are the spine and the channels along
+# the south and north edges.
+set half_gap [expr {$mesh_gap / 2}]
+set bands [list \
+  [list 0 [expr {$tile_bottom - $half_gap}] VDD] \
+  [list [expr {$tile_bottom + $half_gap}] [expr {$spine_bottom - $half_gap}] VDD_TILE] \
+  [list [expr {$spine_bottom + $half_gap}] [expr {$spine_top - $half_gap}] VDD] \
+  [list [expr {$spine_top + $half_gap}] [expr {$tile_top - $half_gap}] VDD_TILE] \
+  [list [expr {$tile_top + $half_gap}] $die_height VDD]]
 
 # RAILS AND LOW STRAPS
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_TILE
@@ -43,7 +58,7 @@ add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # UPPER STRAPS
 # pdngen lays straps over the whole core or over one block, so the straps
-# that belong to the spine or to a tile row alone are drawn here and joined
+# that belong to one band of the die alone are drawn here and joined
 # to the rest by the vias of an existing-wire grid.
 proc draw_strap {net_name layer_name x1 y1 x2 y2} {
   global block tech dbu
@@ -67,22 +82,26 @@ proc over_tile {x1 x2} {
   return 0
 }
 
-# M7 across the spine, in the tiles' pattern. The straps stop short of the
-# tile edges, where the tiles' own M7 may stand on the same track.
-set bottom [expr {$spine_bottom + $mesh_gap}]
-set top [expr {$spine_top - $mesh_gap}]
-for {set x $m7_strap_offset} {$x + 2 * $m7_strap_width + $m7_strap_spacing < $die_width} \
-  {set x [expr {$x + $m7_strap_pitch}]} {
-  set second [expr {$x + $m7_strap_width + $m7_strap_spacing}]
-  draw_strap VDD M7 $x $bottom [expr {$x + $m7_strap_width}] $top
-  draw_strap VSS M7 $second $bottom [expr {$second + $m7_strap_width}] $top
+# M7 across the always-on bands, in the tiles' pattern. The straps stop
+# short of the tile edges, where the tiles' own M7 may stand on the same
+# track.
+foreach band $bands {
+  lassign $band from to power
+  if {$power ne "VDD"} {
+    continue
+  }
+  set bottom [expr {$from + $mesh_gap}]
+  set top [expr {$to - $mesh_gap}]
+  for {set x $m7_strap_offset} {$x + 2 * $m7_strap_width + $m7_strap_spacing < $die_width} \
+    {set x [expr {$x + $m7_strap_pitch}]} {
+    set second [expr {$x + $m7_strap_width + $m7_strap_spacing}]
+    draw_strap VDD M7 $x $bottom [expr {$x + $m7_strap_width}] $top
+    draw_strap VSS M7 $second $bottom [expr {$second + $m7_strap_width}] $top
+  }
 }
 
-# M8 lines run the full width, VDD_TILE and VSS over the tile rows, VDD and
-# VSS over the spine. A line that would cross the spine's edge is left out.
-set bands [list [list 0 [expr {$spine_bottom - $mesh_gap / 2}] VDD_TILE] \
-  [list [expr {$spine_bottom + $mesh_gap / 2}] [expr {$spine_top - $mesh_gap / 2}] VDD] \
-  [list [expr {$spine_top + $mesh_gap / 2}] $die_height VDD_TILE]]
+# M8 lines run the full width in the supply of their band. A line that
+# would cross the edge of a band is left out.
 set line 0
 for {set y $mesh_offset} {$y + $mesh_width < $die_height} {set y [expr {$y + $mesh_pitch / 2}]} {
   set top [expr {$y + $mesh_width}]
@@ -95,20 +114,29 @@ for {set y $mesh_offset} {$y + $mesh_width < $die_height} {set y [expr {$y + $me
   incr line
 }
 
-# M9 lines run the full height. VSS lines pass the spine. A VDD_TILE line
-# stops short of the spine, which takes VDD on the same track, except over
-# the channels, where the VDD_TILE lines pass to join the two tile rows.
+# M9 lines of VSS run the full height. Over the channels the other lines
+# carry VDD the full height too, from the spine to the edge bands. Over the
+# tiles they take the supply of each band, except every few lines, which
+# carry VDD_TILE across the spine and join the two tile rows.
 set line 0
+set tile_line 0
 for {set x $mesh_offset} {$x + $mesh_width < $die_width} {set x [expr {$x + $mesh_pitch / 2}]} {
   set right [expr {$x + $mesh_width}]
   if {$line % 2} {
     draw_strap VSS M9 $x 0 $right $die_height
   } elseif {![over_tile $x $right]} {
-    draw_strap VDD_TILE M9 $x 0 $right $die_height
+    draw_strap VDD M9 $x 0 $right $die_height
+  } elseif {$tile_line % $tile_bridge_step == 0} {
+    draw_strap VDD M9 $x 0 $right [expr {$tile_bottom - $half_gap}]
+    draw_strap VDD_TILE M9 $x [expr {$tile_bottom + $half_gap}] $right [expr {$tile_top - $half_gap}]
+    draw_strap VDD M9 $x [expr {$tile_top + $half_gap}] $right $die_height
+    incr tile_line
   } else {
-    draw_strap VDD_TILE M9 $x 0 $right [expr {$spine_bottom - $mesh_gap / 2}]
-    draw_strap VDD M9 $x [expr {$spine_bottom + $mesh_gap / 2}] $right [expr {$spine_top - $mesh_gap / 2}]
-    draw_strap VDD_TILE M9 $x [expr {$spine_top + $mesh_gap / 2}] $right $die_height
+    foreach band $bands {
+      lassign $band from to power
+      draw_strap $power M9 $x $from $right $to
+    }
+    incr tile_line
   }
   incr line
 }

@@ -39,7 +39,8 @@ set tap_distance 25
 # each tile onto its supply pins and across the spine onto its own M6.
 # M8 and M9 are meshes of narrow lines at close spacing, because the kit
 # asks 1 um of space beside any wire 1 um wide or more. Over the tile rows
-# they carry VDD_TILE and VSS, over the spine VDD and VSS.
+# they carry VDD_TILE and VSS, over the spine and the channels along the
+# south and north edges VDD and VSS.
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
@@ -56,7 +57,8 @@ set m7_strap_offset 2.7
 set mesh_width 0.48              ;# below 0.5 um, so that the lines may stand 0.06 um apart
 set mesh_pitch 1.08              ;# one line of each net
 set mesh_offset 0.3
-set mesh_gap 0.5                 ;# between lines of two nets that meet end to end at the spine
+set mesh_gap 0.5                 ;# between lines of two nets that meet end to end at a band's edge
+set tile_bridge_step 8           ;# every eighth VDD_TILE line of M9 over a tile crosses the spine
 set grid_halo 0.27              ;# core straps stop short of the tiles, whose own M5 straps reach past their edges
 
 # BUMPS
