@@ -13,18 +13,19 @@ is ASAP7 at 800 MHz, timed at SS 0.63 V 100 C with 5% OCV.
 The block is **not signed off**. The tile's whole sign-off run gives SIGNOFF
 PASS (commit 4d6154e, `runs/signoff-tile-1.rst`). The top is routed with no
 overflow and no router violation (commit 9255440, `runs/top-route-1.rst`), and
-its first whole sign-off run (`runs/signoff-top-1.rst`) leaves seven checks
-unable to read its final netlist, three DRC markers and one shift hold
-endpoint open. Other
+its first whole sign-off run is in `runs/signoff-top-1.rst`. After its fixes
+(`runs/top-route-2.rst`, layout top-route-6) partial runs pass rtl, equiv,
+gatesim, parasitics, power, grid, routing and ir; a second whole run has not
+been made. Other
 figures come from the runs named in `runs/runs.csv` and the bench at commit
 45613ff.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| setup slack at SS, all modes | 0 | +36.1 ps | +36.6 ps | sign-off |
-| hold slack at FF, all modes | 0 | +7.5 ps | +1.7 ps, but -0.04 ps on one endpoint in shift | sign-off |
-| static IR drop at the workload | 0.3% tile, 2.1% top | 0.257% | could not run; 1.70% on VDD_TILE by the plan's mesh model | sign-off, plan |
-| DRC beyond a stock block's, LVS trace | none | none, clean | 3 V0.M1.AUX.3 markers; LVS trace clean | sign-off |
+| setup slack at SS, all modes | 0 | +36.1 ps | +41.0 ps (top-route-6, partial run) | sign-off |
+| hold slack at FF, all modes | 0 | +7.5 ps | -0.33 ps on two endpoints (top-route-6, partial run) | sign-off |
+| static IR drop at the workload | 0.3% tile, 2.1% top | 0.257% | 0.57% VDD_TILE, 0.61% VSS, 0.83% VDD (top-route-6) | sign-off ir |
+| DRC beyond a stock block's, LVS trace | none | none, clean | 3 V0.M1.AUX.3 markers, LVS trace clean (top-route-4; not rerun) | sign-off |
 | flat timing across the levels, every mode | 0 | setup +28.6 ps at SS, hold +9.6 ps at FF on the routed tile inside the routed top | | `make flat-timing` |
 | throughput | 1 sample per pair per cycle | 1.0 | 1.0 | bench `workload` |
 | sample latency, ports included | 18 cycles | 14 at its ports | 16 | bench `workload` |
@@ -46,11 +47,11 @@ with their shift simulation, the four-state reset check, the tile from RTL to
 a GDS that passes every sign-off check, and the top routed with no overflow
 and no router violation.
 
-Open: every row of `signoff/pending`, all of them the top's. The top's final
-netlist names 247 input buffers like their nets, which keeps gatesim, equiv,
-rtl, structure, crossings, power and IR from running; three DRC markers in the
-spine, one hold endpoint in shift at FF (-0.04 ps) and an unbounded clk to
-reg_clk scan path are to be closed, then the top recorded.
+Open: every row of `signoff/pending`, all of them the top's: hold at FF
+(-0.33 ps on two endpoints), three DRC markers, allow entries for the AXI
+response constants and unread address bits, crossing entries for the scan
+inputs, an unbounded clk to reg_clk scan path, then a whole run with
+`--record`.
 
 ## Using it
 
