@@ -23,3 +23,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+[[goal]]
+figure = "die_area_um2"
+max = 7051                        # outline at RTL freeze: 84.24 x 83.70 um, cells and taps at 57% after detailed placement

@@ -54,3 +54,7 @@ min = 1.0
 [[goal]]
 figure = "bench_sample_latency_cycles"
 max = 18
+
+[[goal]]
+figure = "die_area_um2"
+max = 81462                       # outline at RTL freeze: 388.8 x 209.52 um, four tiles a row, 80-row spine, channels of 10.37 and 10.26 um
