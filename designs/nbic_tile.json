@@ -59,7 +59,8 @@
       "+test=resets",
       "+test=power",
       "+test=bypass",
-      "+test=registers"
+      "+test=registers",
+      "+test=fir_limits"
     ]
   },
   "spec": "doc/plan.rst",

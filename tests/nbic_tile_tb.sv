@@ -351,6 +351,51 @@ module nbic_tile_tb;
     traffic = 0;
   endtask
 
+  // RESTARTS WITH SPARSE SAMPLES
+  // After a reset in mid-traffic, two samples some cycles apart step the weight
+  // of that tap while the tap line holds only those two. The next sample then
+  // reads the cleared taps further down through a weight that is not zero.
+  task automatic sparse_restarts();
+    pair_cfg_t cfg;
+
+    quiet();
+    cfg        = default_pair_cfg();
+    cfg.fir_mu = random.below(2);
+    cfg.delay  = random.below(30);
+    cfg.track  = 0;
+    apply_config(cfg);
+
+    // Errors return as through the top's output and error registers, so each
+    // meets its own sample's gradient row.
+    loop_delay = cfg.delay + 2;
+
+    // A level of 1000 lies between two slicer levels, so the first errors after
+    // each reset are 40 or -40.
+    gen.pam_scale     = 0;
+    gen.valid_percent = 100;
+    gen.clear_tones();
+    gen.add_tone(0.0, (random.below(2) != 0) ? 1000.0 : -1000.0, 0.0);
+
+    for (int spacing = 3; spacing < FIR_TAPS; spacing++) begin
+      traffic = 1;
+      wait_cycles(24);
+      traffic = 0;
+      reset_tile(2);
+      error_mode = 1;
+      wait_cycles(1 + random.below(4));
+
+      single_request = 1;
+      wait_cycles(spacing);
+      single_request = 1;
+      wait_cycles(TILE_LATENCY + loop_delay + 8);
+      repeat (3) begin
+        single_request = 1;
+        wait_cycles(2 + random.below(3));
+      end
+      quiet();
+    end
+  endtask
+
   // RUN: RANDOM
   task automatic run_random();
     real tones[$];
@@ -415,7 +460,7 @@ module nbic_tile_tb;
         wait_cycles(400);
       end
     end
-    quiet();
+    sparse_restarts();
     $display("%0d cycles compared with the tile model, %0d resets", checked, resets);
   endtask
 
