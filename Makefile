@@ -68,6 +68,10 @@ include flow/pnr.mk
 
 # PROJECT CHECKS
 include tests/checks.mk
+-include tests/acceptance.mk
+
+# HAND-OFF AND POWER MAPS
+-include flow/handoff.mk
 
 # PLACED CHECKS
 # Unconstrained endpoints, constraints that match nothing and unconnected
@@ -163,9 +167,38 @@ ci:
 	@! grep -q '^FAIL' build/ci/results.txt
 
 # FULL SIGN-OFF
-signoff: $(PNR_SIGNOFF_TARGETS) $(TILE_VIEWS) xcheck
-	signoff run signoff/nbic_tile.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/nbic_top.toml -j $(SIGNOFF_JOBS)
+# Both levels' sign-off runs and every project check on the final
+# databases and netlists. Each runs even when an earlier one failed, and the
+# results are counted in build/signoff_summary.txt.
+SIGNOFF_CHECKS := signoff-tile signoff-top xcheck scan-tile scan-top flat-timing check-slvt \
+  check-floorplan-tile check-floorplan-top acceptance
+SIGNOFF_LOG_DIR := build/signoff_checks
+
+.PHONY: signoff-tile signoff-top
+# Only SIGNOFF PASS passes.
+signoff-tile: final-tile $(TILE_VIEWS)
+	set -o pipefail; signoff run signoff/nbic_tile.toml -j $(SIGNOFF_JOBS) | tee build/signoff_tile.log
+	@grep -q '^SIGNOFF PASS' build/signoff_tile.log
+
+signoff-top: final-top $(TILE_VIEWS)
+	set -o pipefail; signoff run signoff/nbic_top.toml -j $(SIGNOFF_JOBS) | tee build/signoff_top.log
+	@grep -q '^SIGNOFF PASS' build/signoff_top.log
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@rm -f build/signoff_summary.txt
+	@for check in $(SIGNOFF_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOG_DIR)/$$check.log 2>&1; then \
+	    echo "PASS $$check" | tee -a build/signoff_summary.txt; \
+	  else \
+	    tail -n 30 $(SIGNOFF_LOG_DIR)/$$check.log; \
+	    echo "FAIL $$check, log in $(SIGNOFF_LOG_DIR)/$$check.log" | tee -a build/signoff_summary.txt; \
+	  fi; \
+	done
+	@grep -h '^SIGNOFF ' $(SIGNOFF_LOG_DIR)/signoff-tile.log $(SIGNOFF_LOG_DIR)/signoff-top.log || true
+	@echo "$$(grep -c '^PASS' build/signoff_summary.txt) passed, $$(grep -c '^FAIL' build/signoff_summary.txt) failed"
+	@! grep -q '^FAIL' build/signoff_summary.txt
 
 clean:
 	rm -rf build/nbic_tile build/nbic_top build/ci build/signoff build/versions.txt

@@ -192,8 +192,9 @@ proc scan_loads {net out_bits} {
 # Scan chains from each scan input bit to the scan output bit of the same
 # index, through every scan flop once, each on one clock and none ending on
 # the first stage of a synchronizer. Every scan flop takes its enable from
-# the given port or register.
-proc check_chains {in_port out_port count excluded not_last enable} {
+# the given port or register. Where the constraints time a chain's ports on
+# a given clock, the chain's flops are on that clock.
+proc check_chains {in_port out_port count excluded not_last enable {chain_clocks {}}} {
   global block
   set in_bits [port_bits $block $in_port]
   set out_bits [port_bits $block $out_port]
@@ -255,6 +256,10 @@ proc check_chains {in_port out_port count excluded not_last enable} {
     }
     if {[dict size $clocks] > 1} {
       fail "scan: chain $chain mixes the clocks [dict keys $clocks]"
+    }
+    set expected [lindex $chain_clocks $chain]
+    if {$expected ne "" && [dict keys $clocks] ne $expected} {
+      fail "scan: chain $chain is on [dict keys $clocks], not on $expected as its ports are timed"
     }
     foreach pattern $not_last {
       if {$last ne "" && [string match $pattern [$last getName]]} {
@@ -454,7 +459,8 @@ if {$::env(LEVEL) eq "top"} {
   }
 
   # SCAN
-  check_chains $scan_in_port $scan_out_port $top_chains $scan_exclude $scan_not_last $scan_enable_register
+  check_chains $scan_in_port $scan_out_port $top_chains $scan_exclude $scan_not_last $scan_enable_register \
+    $scan_chain_clocks
 }
 
 if {$faults} {

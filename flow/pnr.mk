@@ -3,6 +3,12 @@
 # .odb for the router and as DEF for the open tools. flow/redo.sh redoes a
 # stage only when something that it reads has changed.
 OPENROAD ?= openroad
+
+# The repaired database after routing is each level's final one.
+FINAL_STAGE_tile := 10_eco
+FINAL_STAGE_top := 10_eco
+FINAL_NETLIST_tile := build/nbic_tile/$(FINAL_STAGE_tile).v
+FINAL_NETLIST_top := build/nbic_top/$(FINAL_STAGE_top).v
 OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit
 
 PNR_COMMON := flow/common/lef.tcl flow/common/liberty.tcl flow/common/load.tcl \
@@ -11,9 +17,8 @@ PNR_COMMON := flow/common/lef.tcl flow/common/liberty.tcl flow/common/load.tcl \
 ROUTE_HOOKS := $(addprefix $(PNR_HOOK_DIR)/,cts.tcl global_route.tcl detail_route.tcl)
 PNR_HOOKS := $(filter-out $(ROUTE_HOOKS),$(wildcard $(PNR_HOOK_DIR)/*.tcl))
 PNR_ENV_tile := PNR_HOOK_DIR=$(PNR_HOOK_DIR) LEVEL=tile BUILD_DIR=build/nbic_tile SDC=$(TILE_SDC)
-# The top reads the tile's abstract with the obstructions held to its
-# outline (flow/top/tile_abstract.tcl).
-TOP_TILE_LEF := build/nbic_top/tile_abstract.lef
+# The top reads the tile's own abstract, as it is handed off.
+TOP_TILE_LEF := build/nbic_tile/nbic_tile.lef
 PNR_ENV_top := PNR_HOOK_DIR=$(PNR_HOOK_DIR) LEVEL=top BUILD_DIR=build/nbic_top SDC=$(TOP_SDC) \
   BLOCK_LEFS=$(TOP_TILE_LEF) BLOCK_LIBS=build/nbic_tile/nbic_tile_CORNER.lib
 PNR_INPUTS_tile := $(TILE_SDC) flow/tile/settings.tcl $(PNR_COMMON) $(PNR_HOOKS) build/versions.txt
@@ -67,12 +72,12 @@ $(eval $(call pnr_level,tile,nbic_tile))
 $(eval $(call pnr_level,top,nbic_top))
 
 # TILE VIEWS
-# Written from the routed tile, one corner a session, from the SDC without
-# drivers.
-build/nbic_tile/abstract_%.stamp: build/nbic_tile/9_final.stamp FORCE
-	@flow/redo.sh $@ build/nbic_tile/logs/abstract_$*.log build/nbic_tile/9_final.odb \
+# Written from the tile's final database, one corner a session, from the
+# SDC without drivers.
+build/nbic_tile/abstract_%.stamp: build/nbic_tile/$(FINAL_STAGE_tile).stamp FORCE
+	@flow/redo.sh $@ build/nbic_tile/logs/abstract_$*.log build/nbic_tile/$(FINAL_STAGE_tile).odb \
 	  flow/common/abstract.tcl $(PNR_INPUTS_tile) -- \
-	  env $(PNR_ENV_tile) CORNER=$* NBIC_NO_DRIVERS=1 $(PNR_RUN) flow/common/abstract.tcl
+	  env $(PNR_ENV_tile) ABSTRACT_INPUT=$(FINAL_STAGE_tile) CORNER=$* NBIC_NO_DRIVERS=1 $(PNR_RUN) flow/common/abstract.tcl
 
 build/nbic_tile/nbic_tile.lef build/nbic_tile/nbic_tile_SS.lib: build/nbic_tile/abstract_SS.stamp
 build/nbic_tile/nbic_tile_FF.lib: build/nbic_tile/abstract_FF.stamp
@@ -101,17 +106,48 @@ $(eval $(call tile_route_stage,9_final,8_detail_route,flow/common/final.tcl))
 
 build/nbic_tile/9_final.v build/nbic_tile/9_final.spef: build/nbic_tile/9_final.stamp
 
+# ECO
+# Each level's routed database is repaired once more against the parasitics
+# that sign-off extracts from it (FINAL_STAGE_*). Sign-off's configuration
+# names the layout by the variable layout.
+ECO_DIR := build/eco_parasitics
+# Hold inside a tile reads up to 6 ps worse in flat timing than alone.
+ECO_MARGINS_tile := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5
+ECO_MARGINS_top := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=2
+
+# $(1) level, $(2) design, $(3) routed stage, $(4) inputs of the stage, $(5)
+# the router's marker report of the routed stage
+define eco_level
+$(ECO_DIR)/$(2).stamp: build/$(2)/$(3).stamp FORCE
+	@flow/redo.sh $$@ $(ECO_DIR)/$(2).log build/$(2)/$(3).def signoff/$(2).toml signoff/$(2).limits.toml \
+	  $(if $(filter top,$(1)),$(TOP_TILE_LEF)) build/versions.txt -- \
+	  signoff run signoff/$(2).toml --only parasitics -D layout=$(3) --out $(ECO_DIR)/$(2)
+
+build/$(2)/$(FINAL_STAGE_$(1)).stamp: private THREADS := 8
+build/$(2)/$(FINAL_STAGE_$(1)).stamp: build/$(2)/$(3).stamp $(ECO_DIR)/$(2).stamp FORCE
+	@flow/redo.sh $$@ build/$(2)/logs/$(FINAL_STAGE_$(1)).log build/$(2)/$(3).odb flow/common/eco.tcl \
+	  $(ECO_DIR)/$(2)/parasitics/SS.spef $(ECO_DIR)/$(2)/parasitics/FF.spef $(5) $(4) -- \
+	  env $(PNR_ENV_$(1)) $(ECO_MARGINS_$(1)) ECO_INPUT=$(3) ECO_OUTPUT=$(FINAL_STAGE_$(1)) ECO_ROUTE_DRC=$(5) \
+	  ECO_SPEF_DIR=$(ECO_DIR)/$(2)/parasitics THREADS=8 $$(PNR_RUN) flow/common/eco.tcl
+	@cat build/$(2)/reports/$(FINAL_STAGE_$(1))_repairs.rpt
+
+build/$(2)/$(FINAL_STAGE_$(1)).odb build/$(2)/$(FINAL_STAGE_$(1)).def build/$(2)/$(FINAL_STAGE_$(1)).v \
+  build/$(2)/$(FINAL_STAGE_$(1)).spef: build/$(2)/$(FINAL_STAGE_$(1)).stamp
+endef
+$(eval $(call eco_level,tile,nbic_tile,9_final,$(ROUTE_INPUTS_tile),build/nbic_tile/reports/route_drc.rpt))
+
 # The GDS keeps the platform's cells as instances.
 PYTHON_EXE ?= python3
-build/nbic_tile/gds.stamp: build/nbic_tile/9_final.stamp FORCE
-	@flow/redo.sh $@ build/nbic_tile/logs/gds.log build/nbic_tile/9_final.def flow/common/stream.py build/versions.txt -- \
-	  $(PYTHON_EXE) flow/common/stream.py build/nbic_tile/9_final.def build/nbic_tile/9_final.gds
+TILE_FINAL := build/nbic_tile/$(FINAL_STAGE_tile)
+build/nbic_tile/gds.stamp: $(TILE_FINAL).stamp FORCE
+	@flow/redo.sh $@ build/nbic_tile/logs/gds.log $(TILE_FINAL).def flow/common/stream.py build/versions.txt -- \
+	  $(PYTHON_EXE) flow/common/stream.py $(TILE_FINAL).def $(TILE_FINAL).gds
 	@tail -n 1 build/nbic_tile/logs/gds.log
 
-build/nbic_tile/9_final.gds: build/nbic_tile/gds.stamp
+$(TILE_FINAL).gds: build/nbic_tile/gds.stamp
 
-build/nbic_tile/nbic_tile_routed.png: build/nbic_tile/9_final.stamp flow/common/picture.tcl
-	env DEF=build/nbic_tile/9_final.def PICTURE=$@ $(OPENROAD_RUN) flow/common/picture.tcl \
+build/nbic_tile/nbic_tile_routed.png: $(TILE_FINAL).stamp flow/common/picture.tcl
+	env DEF=$(TILE_FINAL).def PICTURE=$@ $(OPENROAD_RUN) flow/common/picture.tcl \
 	  > build/nbic_tile/logs/picture_routed.log 2>&1
 
 .PHONY: cts-tile route-tile final-tile
@@ -156,11 +192,6 @@ TOP_HOOK_DIR := $(PNR_HOOK_DIR)/top
 TOP_INPUTS := flow/top/settings.tcl flow/common/load_corners.tcl $(wildcard $(TOP_HOOK_DIR)/*.tcl) \
   $(PNR_INPUTS_top)
 
-$(TOP_TILE_LEF): build/nbic_tile/nbic_tile.lef flow/top/tile_abstract.tcl
-	@mkdir -p $(@D)
-	tclsh flow/top/tile_abstract.tcl build/nbic_tile/nbic_tile.lef $@
-
-build/nbic_top/1_floorplan.stamp: $(TOP_TILE_LEF)
 
 # $(1) stage, $(2) stage before, $(3) script
 define top_stage
@@ -176,24 +207,27 @@ $(eval $(call top_stage,6_grid,4_detail_place,flow/top/grid.tcl))
 $(eval $(call top_stage,7_cts,6_grid,flow/top/cts.tcl))
 $(eval $(call top_stage,8_global_route,7_cts,flow/top/global_route.tcl))
 $(eval $(call top_stage,9_detail_route,8_global_route,flow/top/detail_route.tcl))
-$(eval $(call top_stage,10_final,9_detail_route,flow/top/final.tcl))
 
-build/nbic_top/10_final.v build/nbic_top/10_final.spef: build/nbic_top/10_final.stamp
+# The top's routed database goes straight to the repair, which also routes
+# again the nets that the router left in a violation, and writes the final
+# views.
+$(eval $(call eco_level,top,nbic_top,9_detail_route,$(TOP_INPUTS),build/nbic_top/reports/9_route_drc.rpt))
 
 # The top's layout with the tiles' own, streamed by KLayout.
-TILE_GDS := build/nbic_tile/9_final.gds
+TILE_GDS := $(TILE_FINAL).gds
+TOP_FINAL := build/nbic_top/$(FINAL_STAGE_top)
 
-build/nbic_top/gds.stamp: build/nbic_top/10_final.stamp build/nbic_tile/gds.stamp FORCE
-	@flow/redo.sh $@ build/nbic_top/logs/gds.log build/nbic_top/10_final.def flow/top/stream.py \
+build/nbic_top/gds.stamp: $(TOP_FINAL).stamp build/nbic_tile/gds.stamp FORCE
+	@flow/redo.sh $@ build/nbic_top/logs/gds.log $(TOP_FINAL).def flow/top/stream.py \
 	  $(TOP_TILE_LEF) $(TILE_GDS) build/versions.txt -- \
-	  $(PYTHON_EXE) flow/top/stream.py build/nbic_top/10_final.def build/nbic_top/10_final.gds \
+	  $(PYTHON_EXE) flow/top/stream.py $(TOP_FINAL).def $(TOP_FINAL).gds \
 	  $(TOP_TILE_LEF) $(TILE_GDS)
 	@tail -n 1 build/nbic_top/logs/gds.log
 
-build/nbic_top/10_final.gds: build/nbic_top/gds.stamp
+$(TOP_FINAL).gds: build/nbic_top/gds.stamp
 
-build/nbic_top/nbic_top_routed.png: build/nbic_top/10_final.stamp flow/common/picture.tcl
-	env DEF=build/nbic_top/10_final.def PICTURE=$@ BLOCK_LEFS=$(TOP_TILE_LEF) \
+build/nbic_top/nbic_top_routed.png: $(TOP_FINAL).stamp flow/common/picture.tcl
+	env DEF=$(TOP_FINAL).def PICTURE=$@ BLOCK_LEFS=$(TOP_TILE_LEF) \
 	  $(OPENROAD_RUN) flow/common/picture.tcl > build/nbic_top/logs/picture_routed.log 2>&1
 
 .PHONY: grid-top cts-top route-top final-top

@@ -1,10 +1,15 @@
 include = "signoff/nbic_tile.limits.toml"
 design = "designs/nbic_tile.json"
 
+# The final layout is the repaired one. The repair reads the parasitics
+# that sign-off extracts from the routed layout, named by -D layout=STAGE.
+[vars]
+layout = "10_eco"
+
 [files]
 synth = "build/nbic_tile/synth.v"
-def = "build/nbic_tile/9_final.def"
-gds = "build/nbic_tile/9_final.gds"
+def = "build/nbic_tile/$layout.def"
+gds = "build/nbic_tile/$layout.gds"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,15 @@
 include = "signoff/nbic_top.limits.toml"
 design = "designs/nbic_top.json"
 
+# The final layout is the repaired one. The repair reads the parasitics
+# that sign-off extracts from the routed layout, named by -D layout=STAGE.
+[vars]
+layout = "10_eco"
+
 [files]
 synth = "build/nbic_top/synth.v"
-def = "build/nbic_top/10_final.def"
-gds = "build/nbic_top/10_final.gds"
+def = "build/nbic_top/$layout.def"
+gds = "build/nbic_top/$layout.gds"
 
 [[mode]]
 name = "func"
@@ -43,8 +48,8 @@ load_ff = 10
 
 [[macro]]
 name = "nbic_tile"
-lef = "build/nbic_top/tile_abstract.lef"
-gds = "build/nbic_tile/9_final.gds"
+lef = "build/nbic_tile/nbic_tile.lef"
+gds = "build/nbic_tile/10_eco.gds"
 report = "build/signoff/nbic_tile/report.json"
 lib = { slow = "build/nbic_tile/nbic_tile_SS.lib", typical = "build/nbic_tile/nbic_tile_TT.lib", fast = "build/nbic_tile/nbic_tile_FF.lib" }
 

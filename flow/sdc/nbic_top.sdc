@@ -82,21 +82,28 @@ set_output_delay {*}$symbol_clock -max 500 $clk_out
 set_output_delay {*}$symbol_clock -min 0 $clk_out
 
 # SCAN DATA
+# Each chain's ports are timed on the clock of its flops. The last chain of
+# the always-on domain holds the register port's flops on reg_clk.
 set scan_data_in [get_ports {scan_aon_in* scan_tile_in*}]
 set scan_data_out [get_ports {scan_aon_out* scan_tile_out*}]
-set_input_delay {*}$symbol_clock -max 500 $scan_data_in
-set_input_delay {*}$symbol_clock -min 0 $scan_data_in
-set_output_delay {*}$symbol_clock -max 500 $scan_data_out
-set_output_delay {*}$symbol_clock -min 0 $scan_data_out
-# Scan data moves only while shifting, at 10 ns. A scan flop passes SI only
-# with its enable high, and launch-off-shift capture drops the enable before
-# the capture edge, so no chain end is sampled or observed at speed. The kit's
-# scan flops time SI whatever the enable, so without this the 330 um from the
-# west pins to column 3 would be held to 1.25 ns. The flow keeps hold on them
-# for shift.
+set scan_clk_in [get_ports {scan_aon_in[0] scan_aon_in[1] scan_aon_in[2] scan_tile_in*}]
+set scan_clk_out [get_ports {scan_aon_out[0] scan_aon_out[1] scan_aon_out[2] scan_tile_out*}]
+set_input_delay {*}$symbol_clock -max 500 $scan_clk_in
+set_input_delay {*}$symbol_clock -min 0 $scan_clk_in
+set_output_delay {*}$symbol_clock -max 500 $scan_clk_out
+set_output_delay {*}$symbol_clock -min 0 $scan_clk_out
+# Scan data moves only while shifting, at 10 ns, which is four cycles of
+# reg_clk and eight of clk, so four cycles are allowed on both. Outside shift a scan flop passes SI only with its enable
+# high, and launch-off-shift capture drops the enable before the capture
+# edge, which the scan simulation asserts at each chain's first and last
+# flop. The kit's scan flops time SI whatever the enable, so without this the
+# 330 um from the west pins to column 3 would be held to 1.25 ns. The flow
+# keeps hold on them for shift.
 if {$mode in {func bypass capture}} {
-  set_false_path -from $scan_data_in
-  set_false_path -to $scan_data_out
+  set_multicycle_path -setup 4 -from $scan_data_in
+  set_multicycle_path -hold 3 -from $scan_data_in
+  set_multicycle_path -setup 4 -to $scan_data_out
+  set_multicycle_path -hold 3 -to $scan_data_out
 } elseif {$mode eq "flow"} {
   set_false_path -setup -from $scan_data_in
   set_false_path -setup -to $scan_data_out
@@ -104,6 +111,11 @@ if {$mode in {func bypass capture}} {
 
 # REGISTER PORT
 set register_clock [at_mean_arrival reg_clk]
+set_input_delay {*}$register_clock -max 500 [get_ports {scan_aon_in[3]}]
+set_input_delay {*}$register_clock -min 0 [get_ports {scan_aon_in[3]}]
+set_output_delay {*}$register_clock -max 500 [get_ports {scan_aon_out[3]}]
+set_output_delay {*}$register_clock -min 0 [get_ports {scan_aon_out[3]}]
+
 set axi_in [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid
   s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
 set axi_out [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready

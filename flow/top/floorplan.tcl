@@ -9,6 +9,7 @@ link_design $design
 read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
 
 # TILES BY PAIR
 # Pair p is served by the tile whose instance name ends in p.
@@ -63,6 +64,15 @@ dict for {pair inst} $tiles {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+
+  # The tile's rails on M1 and M2 straddle its south and north edges, 9 nm
+  # past the outline at which its abstract ends. The top keeps its own wires
+  # on those layers clear of them.
+  set guard [expr {round($tile_rail_guard * $dbu)}]
+  foreach layer {M1 M2} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [expr {[$box yMin] - $guard}] \
+      [$box xMax] [expr {[$box yMax] + $guard}]
+  }
 }
 
 # ROWS AND TAPS

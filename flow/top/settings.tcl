@@ -11,6 +11,7 @@ set channel_steps 24             ;# 10.368 um between columns and at the east an
 set edge_rows 38                 ;# 10.26 um at the south and north edges
 set spine_rows 80                ;# 21.6 um, for the wires that run the length of the spine
 set tile_halo 0.54               ;# rows stop this far from a tile
+set tile_rail_guard 0.027        ;# M1 and M2 kept off the rails that overhang a tile's south and north edges
 set tile_master nbic_tile
 
 # PINS
@@ -90,14 +91,18 @@ set buffer_inputs 0              ;# the floorplan buffers each input at its pin
 set port_buffer BUFx4_ASAP7_75t_R
 
 # SCAN
-# The scan-enable pipeline registers stay plain flops, and the scan flops of
-# the top take the always-on enable from its register.
+# The scan-enable pipeline registers and the first stages of the
+# synchronizers stay plain flops, and the scan flops of the top take the
+# always-on enable from its register. Chains follow the clocks in name
+# order, so the last chain holds the register port's flops, and the
+# constraints time its ports on reg_clk.
 set scan_chains 4
+set scan_chain_clocks {clk clk clk reg_clk}
 set scan_in_port scan_aon_in
 set scan_out_port scan_aon_out
 set scan_enable_port scan_en_aon
 set scan_enable_register scan_en_aon_q*
-set scan_exclude {scan_en_aon_q* scan_en_tile_q*}
+set scan_exclude {scan_en_aon_q* scan_en_tile_q* *first_stage*}
 set scan_not_last {*first_stage*}
 set scan_lanes 8
 

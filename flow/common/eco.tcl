@@ -1,0 +1,168 @@
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set tree_built 1
+source $::env(FLOW_DIR)/common/load_corners.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+set report_file $::env(BUILD_DIR)/reports/${output}_repairs.rpt
+file mkdir $::env(BUILD_DIR)/reports
+
+proc worst_slack {corner delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc slack_line {label} {
+  set line [format "%s: setup %.2f ps at SS, hold %.2f ps at FF" $label \
+    [worst_slack slow max] [worst_slack fast min]]
+  puts $line
+  return $line
+}
+
+# SIGN-OFF PARASITICS
+# Each corner reads the SPEF that sign-off extracted from the routed
+# database, so that repair sees what sign-off sees. Nets that repair
+# changes are estimated from their placement.
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+set lines [list [slack_line "before repair"]]
+
+set start {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# REPAIR
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+# Hold repair pads every endpoint near its margin once it runs, so each
+# repair runs only where sign-off's view misses its margin.
+repair_design
+if {[worst_slack slow max] < $::env(ECO_SETUP_MARGIN)} {
+  repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN)
+}
+if {[worst_slack fast min] < $::env(ECO_HOLD_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
+# LEGALIZE
+# Cells that repair left alone are locked, so only new and resized cells
+# move.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name]} {
+    $inst setPlacementStatus [lindex [dict get $start $name] 2]
+    if {[$inst getLocation] ne [lindex [dict get $start $name] 1] && $inst ni $changed} {
+      lappend changed $inst
+    }
+  }
+}
+set removed 0
+dict for {name record} $start {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+lappend lines [format "repair: %d cells added or resized or moved, %d removed" [llength $changed] $removed]
+puts [lindex $lines end]
+
+# ROUTE
+# Every net at a changed cell loses its wires and is routed again. Nets that
+# lost a cell keep their guides from the incremental global route.
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+# Nets that the router left in a violation are routed again too.
+set route_markers 0
+if {[file exists $::env(ECO_ROUTE_DRC)]} {
+  set drc [open $::env(ECO_ROUTE_DRC)]
+  foreach line [split [read $drc] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      incr route_markers
+      foreach source $sources {
+        if {![regexp {^net:(.+)$} $source -> name]} {
+          continue
+        }
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          dict set touched $name $net
+        }
+      }
+    }
+  }
+  close $drc
+}
+lappend lines [format "router markers before repair: %d" $route_markers]
+
+dict for {name net} $touched {
+  odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental -verbose
+if {[dict size $touched] > 0 || $removed > 0} {
+  set detail_route_options {}
+  stage_hook [expr {$::env(LEVEL) eq "top" ? "top/detail_route" : "detail_route"}]
+  detailed_route -output_drc $::env(BUILD_DIR)/reports/${output}_route_drc.rpt -verbose 1 {*}$detail_route_options
+  set antenna_violations [check_antennas -report_file $::env(BUILD_DIR)/reports/${output}_antenna.rpt]
+  if {$antenna_violations > 0} {
+    error "$antenna_violations antenna violations after the repair's routing"
+  }
+}
+lappend lines [format "route: %d nets routed again" [dict size $touched]]
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# FINAL VIEWS
+write_db $::env(BUILD_DIR)/$output.odb
+write_def $::env(BUILD_DIR)/$output.def
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $::env(BUILD_DIR)/$output.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/$output.spef
+read_spef -corner slow $::env(BUILD_DIR)/$output.spef
+read_spef -corner fast $::env(BUILD_DIR)/$output.spef
+lappend lines [slack_line "after repair"]
+
+report_stage $block $output
+report_clock_skew >> $::env(BUILD_DIR)/reports/$output.rpt
+report_check_types -max_slew -max_capacitance -violators >> $::env(BUILD_DIR)/reports/$output.rpt
+set file [open $report_file w]
+puts $file [join $lines "\n"]
+close $file
