@@ -50,16 +50,16 @@ xcheck-rtl:
 	$(call xcheck_run,rtl_tile,reset_xcheck_tile_tb,$(XCHECK_TILE_RTL),$(XCHECK_KIT_MODELS),)
 
 # NETLISTS
-# Cell timing is off, so the netlists run with zero delay like the RTL. The
-# bench reads the package for its port widths.
+# The final netlists of both levels. Cell timing is off, so they run with
+# zero delay like the RTL. The bench reads the package for its port widths.
 XCHECK_NETLIST_MODELS = $(XCHECK_KIT_MODELS) $(XCHECK_FLAVOR_MODELS)
-XCHECK_TILE_NETLIST := rtl/nbic_pkg.sv build/nbic_tile/synth.v
-XCHECK_TOP_NETLIST := rtl/nbic_pkg.sv build/nbic_top/synth.v build/nbic_tile/synth.v
+XCHECK_TILE_NETLIST := rtl/nbic_pkg.sv $(FINAL_NETLIST_tile)
+XCHECK_TOP_NETLIST := rtl/nbic_pkg.sv $(FINAL_NETLIST_top) $(FINAL_NETLIST_tile)
 
-xcheck-tile-netlist: build/nbic_tile/synth.v $(XCHECK_FLAVOR_MODELS)
+xcheck-tile-netlist: $(FINAL_NETLIST_tile) $(XCHECK_FLAVOR_MODELS)
 	$(call xcheck_run,netlist_tile,reset_xcheck_tile_tb,$(XCHECK_TILE_NETLIST),$(XCHECK_NETLIST_MODELS),$(SIM_ZERO_DELAY))
 
-xcheck-top-netlist: build/nbic_top/synth.v build/nbic_tile/synth.v $(XCHECK_FLAVOR_MODELS)
+xcheck-top-netlist: $(FINAL_NETLIST_top) $(FINAL_NETLIST_tile) $(XCHECK_FLAVOR_MODELS)
 	$(call xcheck_run,netlist_top,reset_xcheck_tb,$(XCHECK_TOP_NETLIST),$(XCHECK_NETLIST_MODELS),$(SIM_ZERO_DELAY))
 
 # FAILING CASE
@@ -76,15 +76,22 @@ xcheck-bad:
 	$(call xcheck_run,bad_tile,reset_xcheck_tile_tb,$(addprefix $(XCHECK_BAD_DIR)/,$(XCHECK_TILE_RTL)),$(XCHECK_KIT_MODELS),)
 
 # SCAN SHIFT
-# The bench shifts a pattern through every chain of the stitched netlists
-# from the reset state. Each chain's length comes from the stitch record in
-# the stitch stage's log.
+# The bench shifts a pattern through every chain of the final netlists from
+# the reset state, then gives one launch-off-shift capture cycle. Each
+# chain's length comes from the stitch record in the stitch stage's log, and
+# its first and last flop are traced from the netlist.
 SCAN_DIR := build/scancheck
 SCAN_BENCH := tests/scan_shift_tb.sv
+SCAN_ENDS := tests/scan_chain_ends.py
 TILE_STITCH_RECORD := build/nbic_tile/logs/3_scan_stitch.log
 TOP_STITCH_RECORD := build/nbic_top/logs/3_scan_stitch.log
 
-.PHONY: scan-tile scan-top scan-bad flat-timing flat-timing-bad check-slvt check-slvt-bad
+# Chain ports as IN:OUT, in the benches' order of chains.
+TILE_CHAIN_PORTS := $(foreach chain,0 1 2 3,scan_in[$(chain)]:scan_out[$(chain)])
+TOP_CHAIN_PORTS := $(foreach chain,$(shell seq 0 15),scan_tile_in[$(chain)]:scan_tile_out[$(chain)]) \
+  $(foreach chain,0 1 2 3,scan_aon_in[$(chain)]:scan_aon_out[$(chain)])
+
+.PHONY: scan-tile scan-top scan-bad scan-los-bad flat-timing flat-timing-bad check-slvt check-slvt-bad
 
 # Netlists, and parasitics where $(4) is set, written from a level's database.
 # $(1) level, $(2) design, $(3) stage, $(4) SPEF wanted
@@ -96,17 +103,23 @@ $(SCAN_DIR)/$(2)_$(3).stamp: build/$(2)/$(3).stamp FORCE
 
 $(SCAN_DIR)/$(2)_$(3).v $(if $(4),$(SCAN_DIR)/$(2)_$(3).spef): $(SCAN_DIR)/$(2)_$(3).stamp
 endef
-$(eval $(call level_netlist,tile,nbic_tile,4_detail_place,))
-$(eval $(call level_netlist,top,nbic_top,4_detail_place,))
 $(eval $(call level_netlist,tile,nbic_tile,5_clock_estimate,spef))
 $(eval $(call level_netlist,top,nbic_top,5_clock_estimate,spef))
 
-# $(1) run name, $(2) bench top, $(3) design files, $(4) stitch records as
-# LOG:PREFIX, $(5) number of chain lengths
-define scan_run
+# The simulator's exit status is left in $(SCAN_DIR)/$(1).status.
+# $(1) run name, $(2) bench top, $(3) netlists, $(4) stitch records as
+# LOG:PREFIX, $(5) number of chain lengths, $(6) module of the level, $(7)
+# its chain ports, $(8) chain ports of the tile inside it, $(9) more plusargs
+define scan_simulate
 	@test -n "$(XCHECK_KIT_MODELS)" || { echo "no cell models in $(XCHECK_CELL_DIR)"; exit 1; }
-	@mkdir -p $(SCAN_DIR)
+	@mkdir -p $(dir $(SCAN_DIR)/$(1))
+	@rm -f $(SCAN_DIR)/$(1).status
 	@echo "=== $(1)"
+	@python3 $(SCAN_ENDS) --top $(6) --instance $(2).dut --netlist $(3) --model $(XCHECK_NETLIST_MODELS) \
+	  --chain $(foreach port,$(7),'$(port)') $(if $(8),--block-chain $(foreach port,$(8),'$(port)')) \
+	  --out $(SCAN_DIR)/$(1)_ends.sv > $(SCAN_DIR)/$(1)_ends.log 2>&1 || \
+	  { tail -n 5 $(SCAN_DIR)/$(1)_ends.log; echo "$(1): chain ends not found, log in $(SCAN_DIR)/$(1)_ends.log"; exit 1; }
+	@grep '^note:' $(SCAN_DIR)/$(1)_ends.log || true
 	@plusargs=""; \
 	for record in $(4); do \
 	  log=$${record%%:*}; prefix=$${record##*:}; \
@@ -117,28 +130,35 @@ define scan_run
 	  echo "$(1): the stitch records give$$plusargs, not $(5) chain lengths"; exit 1; \
 	fi; \
 	status=0; \
-	$(SIM_RUN) $(SIM_ZERO_DELAY) $(3) $(SCAN_BENCH) $(foreach model,$(XCHECK_NETLIST_MODELS),$(SIM_LIBRARY) $(model)) \
-	  $(SIM_TOP) $(2) $$plusargs > $(SCAN_DIR)/$(1).log 2>&1 || status=$$?; \
-	if [ $$status -eq 0 ] && grep -qx 'SCAN PASS' $(SCAN_DIR)/$(1).log; then \
-	  grep -E 'chain [0-9]+: length|chains,' $(SCAN_DIR)/$(1).log; \
+	$(SIM_RUN) $(SIM_ZERO_DELAY) rtl/nbic_pkg.sv $(3) $(SCAN_DIR)/$(1)_ends.sv $(SCAN_BENCH) \
+	  $(foreach model,$(XCHECK_NETLIST_MODELS),$(SIM_LIBRARY) $(model)) \
+	  $(SIM_TOP) $(2) $$plusargs $(9) > $(SCAN_DIR)/$(1).log 2>&1 || status=$$?; \
+	echo $$status > $(SCAN_DIR)/$(1).status
+endef
+
+# $(1) to $(8) as for scan_simulate
+define scan_run
+$(call scan_simulate,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),)
+	@if [ "$$(cat $(SCAN_DIR)/$(1).status)" = 0 ] && grep -qx 'SCAN PASS' $(SCAN_DIR)/$(1).log; then \
+	  grep -E 'chain [0-9]+: length|^launch off shift|chains,|^SCAN PASS' $(SCAN_DIR)/$(1).log; \
 	else \
-	  tail -n 40 $(SCAN_DIR)/$(1).log; echo "$(1): FAIL (exit $$status), log in $(SCAN_DIR)/$(1).log"; exit 1; \
+	  tail -n 40 $(SCAN_DIR)/$(1).log; \
+	  echo "$(1): FAIL (exit $$(cat $(SCAN_DIR)/$(1).status)), log in $(SCAN_DIR)/$(1).log"; exit 1; \
 	fi
 endef
 
-# The detail-placed tile, its 4 chains alone.
-scan-tile: $(SCAN_DIR)/nbic_tile_4_detail_place.stamp $(XCHECK_FLAVOR_MODELS)
-	$(call scan_run,scan_tile,scan_shift_tile_tb,rtl/nbic_pkg.sv $(SCAN_DIR)/nbic_tile_4_detail_place.v,\
-	  $(TILE_STITCH_RECORD):length,4)
+# The final tile, its 4 chains alone.
+scan-tile: $(FINAL_NETLIST_tile) $(XCHECK_FLAVOR_MODELS)
+	$(call scan_run,scan_tile,scan_shift_tile_tb,$(FINAL_NETLIST_tile),$(TILE_STITCH_RECORD):length,4,\
+	  nbic_tile,$(TILE_CHAIN_PORTS),)
 
-# The detail-placed top with the tile's netlist in all eight instances: 16
-# tile chains, each through two tiles and their clamps, and 4 always-on chains.
-scan-top: $(SCAN_DIR)/nbic_top_4_detail_place.stamp $(SCAN_DIR)/nbic_tile_4_detail_place.stamp $(XCHECK_FLAVOR_MODELS)
-	$(call scan_run,scan_top,scan_shift_tb,\
-	  rtl/nbic_pkg.sv $(SCAN_DIR)/nbic_top_4_detail_place.v $(SCAN_DIR)/nbic_tile_4_detail_place.v,\
-	  $(TILE_STITCH_RECORD):tile_length $(TOP_STITCH_RECORD):aon_length,8)
+# The final top with the tile's netlist in all eight instances: 16 tile
+# chains, each through two tiles and their clamps, and 4 always-on chains.
+scan-top: $(FINAL_NETLIST_top) $(FINAL_NETLIST_tile) $(XCHECK_FLAVOR_MODELS)
+	$(call scan_run,scan_top,scan_shift_tb,$(FINAL_NETLIST_top) $(FINAL_NETLIST_tile),\
+	  $(TILE_STITCH_RECORD):tile_length $(TOP_STITCH_RECORD):aon_length,8,nbic_top,$(TOP_CHAIN_PORTS),$(TILE_CHAIN_PORTS))
 
-# FAILING CASE
+# FAILING CASES
 # The tile with chain 2 joined past its second flop, against the unchanged
 # stitch record. The bench must measure the chain one flop short and in the
 # other polarity, so this target fails.
@@ -151,8 +171,27 @@ scan-bad: build/nbic_tile/4_detail_place.stamp $(XCHECK_FLAVOR_MODELS)
 	  $(PNR_RUN) tests/cases/scan_skip_flop.tcl > $(SCAN_BAD_DIR)/skip_flop.log 2>&1
 	@env $(PNR_ENV_tile) BUILD_DIR=$(SCAN_BAD_DIR) STAGE=4_detail_place NETLIST=$(SCAN_BAD_DIR)/nbic_tile.v \
 	  $(PNR_RUN) flow/level_netlist.tcl > $(SCAN_BAD_DIR)/netlist.log 2>&1
-	$(call scan_run,bad/scan_tile,scan_shift_tile_tb,rtl/nbic_pkg.sv $(SCAN_BAD_DIR)/nbic_tile.v,\
-	  $(TILE_STITCH_RECORD):length,4)
+	$(call scan_run,bad/scan_tile,scan_shift_tile_tb,$(SCAN_BAD_DIR)/nbic_tile.v,$(TILE_STITCH_RECORD):length,4,\
+	  nbic_tile,$(TILE_CHAIN_PORTS),)
+
+# The final tile with its scan enable held high through the capture edge.
+# The bench must fail at the capture edge on the first and last flop of
+# every chain and nowhere else. This target passes when it does.
+SCAN_LOS_ENDS := $(words $(TILE_CHAIN_PORTS) $(TILE_CHAIN_PORTS))
+
+scan-los-bad: $(FINAL_NETLIST_tile) $(XCHECK_FLAVOR_MODELS)
+	$(call scan_simulate,los_bad_tile,scan_shift_tile_tb,$(FINAL_NETLIST_tile),$(TILE_STITCH_RECORD):length,4,\
+	  nbic_tile,$(TILE_CHAIN_PORTS),,+hold_scan_enable)
+	@log=$(SCAN_DIR)/los_bad_tile.log; \
+	grep -E 'at the (launch|capture) edge|^launch off shift|chains,' $$log; \
+	if [ "$$(cat $(SCAN_DIR)/los_bad_tile.status)" = 0 ] || grep -qx 'SCAN PASS' $$log; then \
+	  echo "los_bad_tile: the bench passed with the scan enable held high"; exit 1; \
+	fi; \
+	if [ $$(grep -c 'scan enable 1 at the capture edge' $$log) -ne $(SCAN_LOS_ENDS) ] || \
+	  ! grep -q 'chains, [0-9]* shifts, $(SCAN_LOS_ENDS) failed' $$log; then \
+	  echo "los_bad_tile: the bench did not fail at exactly the $(SCAN_LOS_ENDS) chain ends, log in $$log"; exit 1; \
+	fi; \
+	echo "los_bad_tile: the bench failed at the capture edge, as it must"
 
 # FLAT TIMING
 # The top and the tile's eight copies timed as one netlist, each mode and
@@ -163,7 +202,7 @@ FLAT_DIR := $(SCAN_DIR)/flat
 FLAT_MODES := func bypass shift capture
 FLAT_CORNERS := SS FF
 
-final_stage = $(if $(filter nbic_top,$(1)),10_final,9_final)
+final_stage = $(if $(filter nbic_top,$(1)),$(FINAL_STAGE_top),$(FINAL_STAGE_tile))
 level_final = $(and $(wildcard build/$(1)/$(call final_stage,$(1)).v),$(wildcard build/$(1)/$(call final_stage,$(1)).spef))
 level_timing_files = $(if $(call level_final,$(1)),build/$(1)/$(call final_stage,$(1)).v build/$(1)/$(call final_stage,$(1)).spef,\
   $(SCAN_DIR)/$(1)_5_clock_estimate.v $(SCAN_DIR)/$(1)_5_clock_estimate.spef)
@@ -210,7 +249,7 @@ flat-timing-bad: $(FLAT_TILE) $(FLAT_TOP)
 # SLVT SHARE
 # Super-low threshold cells at each level, on the final database once it
 # exists and on the detail-placed one until then.
-level_layout = $(if $(wildcard build/$(1)/9_final.def),build/$(1)/9_final.def,build/$(1)/4_detail_place.def)
+level_layout = $(if $(wildcard build/$(1)/$(call final_stage,$(1)).def),build/$(1)/$(call final_stage,$(1)).def,build/$(1)/4_detail_place.def)
 
 # $(1) run name, $(2) DEF, $(3) abstracts of hardened blocks
 define slvt_run

@@ -4,6 +4,7 @@
 package scan_shift_pkg;
 
   localparam real HALF_PERIOD  = 5.0;  // shift clock, 100 MHz
+  localparam real CLK_PERIOD   = 1.25; // capture at speed
   localparam int  RESET_CYCLES = 16;
   localparam int  ENABLE_EDGES = 2;    // the top's enable passes a pipeline register
   localparam int  ALTERNATING  = 32;
@@ -105,7 +106,74 @@ package scan_shift_pkg;
     return length;
   endfunction
 
+  // The pattern, then the pattern inverted, so that the chains hold data
+  // with transitions when the shift ends.
+  function automatic bit load_bit(pattern_t pattern, int n);
+    return n < pattern.size() ? pattern[n] : !pattern[n - pattern.size()];
+  endfunction
+
+  function automatic bit enable_held();
+    return $test$plusargs("hold_scan_enable");
+  endfunction
+
 endpackage
+
+// Scan enable at each chain's first and last flop in the launch-off-shift cycle.
+module scan_enable_check #(
+  parameter int ENDS = 8
+) (
+  input bit launch,
+  input bit capture
+);
+
+  wire [ENDS-1:0] enable;
+  wire [ENDS-1:0] clock;
+  int             capture_edges [ENDS];
+  int             failures = 0;
+
+  // The flops are traced from the netlist when the run is built.
+  scan_chain_ends #(.ENDS(ENDS)) ends (
+    .enable (enable),
+    .clock  (clock)
+  );
+
+  // EDGE CHECKS
+  // Each flop is checked on its own clock pin, so a chain on reg_clk is
+  // judged at its own capture edge. Values are sampled ahead of the edge,
+  // as the flop samples them.
+  for (genvar i = 0; i < ENDS; i++) begin : end_flop
+    assert property (@(posedge clock[i]) launch |-> enable[i] === 1'b1)
+      else begin
+        failures++;
+        $error("%s: scan enable %b at the launch edge", ends.flop_name(i), $sampled(enable[i]));
+      end
+
+    assert property (@(posedge clock[i]) capture |-> enable[i] === 1'b0)
+      else begin
+        failures++;
+        $error("%s: scan enable %b at the capture edge", ends.flop_name(i), $sampled(enable[i]));
+      end
+
+    always @(posedge clock[i]) begin
+      if (capture)
+        capture_edges[i]++;
+    end
+  end
+
+  function automatic int report();
+    int captured = 0;
+    foreach (capture_edges[i]) begin
+      if (capture_edges[i] == 1)
+        captured++;
+      else
+        $display("%s: %0d capture edges", ends.flop_name(i), capture_edges[i]);
+    end
+    $display("launch off shift: %0d of %0d chain ends captured once, scan enable failures %0d",
+             captured, ENDS, failures);
+    return failures + ENDS - captured;
+  endfunction
+
+endmodule
 
 module scan_shift_tb;
 
@@ -117,14 +185,24 @@ module scan_shift_tb;
   localparam int CHAINS      = TILE_CHAINS + AON_CHAINS;
 
   // CLOCKS
-  // Both clocks run at the shift rate with rising edges together.
+  // Both clocks run at the shift rate with rising edges together. In the
+  // capture cycle each clock gives one more rising edge at its own period
+  // after the last shift edge, clk at 1.25 ns and reg_clk at 2.5 ns.
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
+  bit   capture_cycle = 1'b0;
 
   always begin
     #HALF_PERIOD;
     clk     = 1'b1;
     reg_clk = 1'b1;
+    if (capture_cycle) begin
+      #(CLK_PERIOD / 2) clk = 1'b0;
+      #(CLK_PERIOD / 2) clk = 1'b1;
+      reg_clk = 1'b0;
+      #(CLK_PERIOD / 2) clk = 1'b0;
+      #(CLK_PERIOD / 2) reg_clk = 1'b1;
+    end
     #HALF_PERIOD;
     clk     = 1'b0;
     reg_clk = 1'b0;
@@ -251,6 +329,15 @@ module scan_shift_tb;
     .scan_tile_out   (scan_tile_out)
   );
 
+  // CHAIN ENDS
+  bit launch  = 1'b0;
+  bit capture = 1'b0;
+
+  scan_enable_check #(.ENDS(2 * CHAINS)) chain_ends (
+    .launch  (launch),
+    .capture (capture)
+  );
+
   // EXPECTED LENGTHS
   // Top tile chain k passes chain k mod 4 of two identical tiles.
   int       expected [CHAINS];
@@ -319,13 +406,31 @@ module scan_shift_tb;
       @(negedge clk);
       for (int k = 0; k < TILE_CHAINS; k++) begin
         captured[k][n]  = scan_tile_out[k];
-        scan_tile_in[k] = n < pattern[k].size() ? pattern[k][n] : 1'b0;
+        scan_tile_in[k] = load_bit(pattern[k], n);
       end
       for (int k = 0; k < AON_CHAINS; k++) begin
         captured[TILE_CHAINS + k][n] = scan_aon_out[k];
-        scan_aon_in[k] = n < pattern[TILE_CHAINS + k].size() ? pattern[TILE_CHAINS + k][n] : 1'b0;
+        scan_aon_in[k] = load_bit(pattern[TILE_CHAINS + k], n);
       end
     end
+
+    // LAUNCH OFF SHIFT
+    // The enable pins drop half a shift cycle ahead of the last shift edge.
+    // Their pipeline registers keep the flops shifting on that edge, which
+    // launches, and clear the flops' enables before the capture edges.
+    capture_cycle = 1'b1;
+    launch        = 1'b1;
+    if (!enable_held()) begin
+      scan_en_aon  = 1'b0;
+      scan_en_tile = 1'b0;
+    end
+    @(posedge clk);
+    @(negedge clk);
+    launch  = 1'b0;
+    capture = 1'b1;
+    @(posedge reg_clk);
+    #(CLK_PERIOD / 2);
+    capture = 1'b0;
 
     // CHECK
     failures = 0;
@@ -335,6 +440,7 @@ module scan_shift_tb;
       $error("tile_rail_en is %b in test mode", tile_rail_en);
       failures++;
     end
+    failures += chain_ends.report();
     $display("scan_shift_tb: %0d chains, %0d shifts, %0d failed", CHAINS, cycles, failures);
     if (failures == 0)
       $display("SCAN PASS");
@@ -349,9 +455,21 @@ module scan_shift_tile_tb;
   import scan_shift_pkg::*;
 
   // CLOCK
+  // In the capture cycle one rising edge follows the last shift edge at
+  // 1.25 ns.
   logic clk = 1'b0;
+  bit   capture_cycle = 1'b0;
 
-  always #HALF_PERIOD clk = !clk;
+  always begin
+    #HALF_PERIOD;
+    clk = 1'b1;
+    if (capture_cycle) begin
+      #(CLK_PERIOD / 2) clk = 1'b0;
+      #(CLK_PERIOD / 2) clk = 1'b1;
+    end
+    #HALF_PERIOD;
+    clk = 1'b0;
+  end
 
   // PORTS
   logic [X_W-1:0]         in_data;
@@ -403,6 +521,15 @@ module scan_shift_tile_tb;
     .scan_out    (scan_out)
   );
 
+  // CHAIN ENDS
+  bit launch  = 1'b0;
+  bit capture = 1'b0;
+
+  scan_enable_check #(.ENDS(2 * SCAN_CHAINS)) chain_ends (
+    .launch  (launch),
+    .capture (capture)
+  );
+
   int       expected [SCAN_CHAINS];
   pattern_t pattern  [SCAN_CHAINS];
   capture_t captured [SCAN_CHAINS];
@@ -452,14 +579,30 @@ module scan_shift_tile_tb;
       @(negedge clk);
       for (int c = 0; c < SCAN_CHAINS; c++) begin
         captured[c][n] = scan_out[c];
-        scan_in[c]     = n < pattern[c].size() ? pattern[c][n] : 1'b0;
+        scan_in[c]     = load_bit(pattern[c], n);
       end
     end
+
+    // LAUNCH OFF SHIFT
+    // At the top the enable comes from a pipeline register on clk, so here
+    // it falls between the launch edge and the capture edge.
+    capture_cycle = 1'b1;
+    launch        = 1'b1;
+    @(posedge clk);
+    @(negedge clk);
+    launch  = 1'b0;
+    capture = 1'b1;
+    if (!enable_held())
+      scan_en = 1'b0;
+    @(posedge clk);
+    @(negedge clk);
+    capture = 1'b0;
 
     // CHECK
     failures = 0;
     foreach (expected[c])
       failures += check_chain($sformatf("tile chain %0d", c), captured[c], pattern[c], search, expected[c]);
+    failures += chain_ends.report();
     $display("scan_shift_tile_tb: %0d chains, %0d shifts, %0d failed", SCAN_CHAINS, cycles, failures);
     if (failures == 0)
       $display("SCAN PASS");
