@@ -2,3 +2,8 @@
 # bound keeps the port registers well inside sign-off's window around the
 # mean clock arrival.
 lappend clock_tree_options -max_skew 40
+
+# Setup repair before routing otherwise resizes and swaps the threshold of
+# nearly every cell, met paths too, and the hold repair after it then paid
+# 1,094 buffers for what that broke. Only cells of failing paths change.
+lappend setup_repair_options -few_cells
