@@ -148,7 +148,7 @@ early-top: build/nbic_top/synth.stamp $(TILE_VIEWS)
 # CONTINUOUS INTEGRATION
 # Each check runs even when an earlier one failed; the results are counted in
 # build/ci/results.txt.
-CI_CHECKS := bench-tile bench-top check-placed-tile check-placed-bad equiv-tile early-tile early-top \
+CI_CHECKS := bench-tile bench-top check-placed-tile check-placed-bad equiv-tile early-tile early-top scan-tile scan-los-bad \
   $(PNR_CI_CHECKS)
 
 ci:
@@ -212,26 +212,3 @@ readme-picture:
 	@mkdir -p doc/images
 	env DEF=$(README_DEF) PICTURE=doc/images/nbic_top.png PICTURE_WIDTH=800 \
 	  BLOCK_LEFS=build/nbic_tile/nbic_tile.lef $(OPENROAD_RUN) flow/common/picture.tcl > build/readme_picture.log 2>&1
-
-# HAND-OFF VIEWS
-# Each level's GDS, LEF, Liberty per corner, netlist, SPEF, constraints and UPF
-# under build/handoff/<level>/. The constraints cover every mode, selected by
-# NBIC_MODE. The top's own views are written like the tile's, one corner a
-# session.
-build/nbic_top/abstract_%.stamp: build/nbic_top/10_final.stamp FORCE
-	@flow/redo.sh $@ build/nbic_top/logs/abstract_$*.log build/nbic_top/10_final.odb \
-	  flow/common/abstract.tcl $(PNR_INPUTS_top) -- \
-	  env $(PNR_ENV_top) ABSTRACT_INPUT=10_final CORNER=$* NBIC_NO_DRIVERS=1 $(PNR_RUN) flow/common/abstract.tcl
-
-define handoff_level
-	@rm -rf build/handoff/$(1)
-	@mkdir -p build/handoff/$(1)
-	cp build/$(1)/$(2).gds build/$(1)/$(2).v build/$(1)/$(2).spef build/handoff/$(1)/
-	cp build/$(1)/$(1).lef build/$(1)/$(1)_SS.lib build/$(1)/$(1)_TT.lib build/$(1)/$(1)_FF.lib build/handoff/$(1)/
-	cp flow/sdc/$(1).sdc flow/upf/$(1).upf build/handoff/$(1)/
-endef
-
-handoff: build/nbic_tile/gds.stamp build/nbic_top/gds.stamp $(addprefix build/nbic_tile/abstract_,SS.stamp TT.stamp FF.stamp) \
-  $(addprefix build/nbic_top/abstract_,SS.stamp TT.stamp FF.stamp)
-	$(call handoff_level,nbic_tile,9_final)
-	$(call handoff_level,nbic_top,10_final)

@@ -14,7 +14,7 @@ OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit
 PNR_COMMON := flow/common/lef.tcl flow/common/liberty.tcl flow/common/load.tcl \
   flow/common/pins.tcl flow/common/report.tcl flow/common/scan.tcl
 # The hooks of the routing stages are read by those stages alone.
-ROUTE_HOOKS := $(addprefix $(PNR_HOOK_DIR)/,cts.tcl global_route.tcl detail_route.tcl)
+ROUTE_HOOKS := $(addprefix $(PNR_HOOK_DIR)/,cts.tcl global_route.tcl detail_route.tcl eco.tcl)
 PNR_HOOKS := $(filter-out $(ROUTE_HOOKS),$(wildcard $(PNR_HOOK_DIR)/*.tcl))
 PNR_ENV_tile := PNR_HOOK_DIR=$(PNR_HOOK_DIR) LEVEL=tile BUILD_DIR=build/nbic_tile SDC=$(TILE_SDC)
 # The top reads the tile's own abstract, as it is handed off.
@@ -111,8 +111,8 @@ build/nbic_tile/9_final.v build/nbic_tile/9_final.spef: build/nbic_tile/9_final.
 # that sign-off extracts from it (FINAL_STAGE_*). Sign-off's configuration
 # names the layout by the variable layout.
 ECO_DIR := build/eco_parasitics
-# Hold inside a tile reads up to 6 ps worse in flat timing than alone.
-ECO_MARGINS_tile := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5
+# Hold inside a tile can read a few ps worse in flat timing than alone.
+ECO_MARGINS_tile := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=4
 ECO_MARGINS_top := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=2
 
 # $(1) level, $(2) design, $(3) routed stage, $(4) inputs of the stage, $(5)
@@ -125,7 +125,7 @@ $(ECO_DIR)/$(2).stamp: build/$(2)/$(3).stamp FORCE
 
 build/$(2)/$(FINAL_STAGE_$(1)).stamp: private THREADS := 8
 build/$(2)/$(FINAL_STAGE_$(1)).stamp: build/$(2)/$(3).stamp $(ECO_DIR)/$(2).stamp FORCE
-	@flow/redo.sh $$@ build/$(2)/logs/$(FINAL_STAGE_$(1)).log build/$(2)/$(3).odb flow/common/eco.tcl \
+	@flow/redo.sh $$@ build/$(2)/logs/$(FINAL_STAGE_$(1)).log build/$(2)/$(3).odb flow/common/eco.tcl $(PNR_HOOK_DIR)/eco.tcl \
 	  $(ECO_DIR)/$(2)/parasitics/SS.spef $(ECO_DIR)/$(2)/parasitics/FF.spef $(5) $(4) -- \
 	  env $(PNR_ENV_$(1)) $(ECO_MARGINS_$(1)) ECO_INPUT=$(3) ECO_OUTPUT=$(FINAL_STAGE_$(1)) ECO_ROUTE_DRC=$(5) \
 	  ECO_SPEF_DIR=$(ECO_DIR)/$(2)/parasitics THREADS=8 $$(PNR_RUN) flow/common/eco.tcl
@@ -237,3 +237,13 @@ route-top: build/nbic_top/9_detail_route.stamp
 final-top: build/nbic_top/gds.stamp build/nbic_top/nbic_top_routed.png
 
 PNR_SIGNOFF_TARGETS += final-top
+
+# CELL GROWTH
+# The final cells of each level by the step that placed them.
+build/%/reports/cell_growth.rpt: build/%/gds.stamp flow/cell_growth.tcl
+	env DATABASE=build/$*/$(FINAL_STAGE_$(if $(filter nbic_top,$*),top,tile)).odb REPORT=$@ \
+	  $(if $(filter nbic_top,$*),BLOCK_LEFS=$(TOP_TILE_LEF)) $(PNR_RUN) flow/cell_growth.tcl > build/$*/logs/cell_growth.log 2>&1
+
+.PHONY: cell-growth
+cell-growth: build/nbic_tile/reports/cell_growth.rpt build/nbic_top/reports/cell_growth.rpt
+	@head -n 20 $^

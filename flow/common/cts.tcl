@@ -13,6 +13,7 @@ if {$buffer_ports} {
 # CLOCK TREE
 estimate_parasitics -placement
 set clock_tree_options {}
+set setup_repair_options {}
 stage_hook cts
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] {*}$clock_tree_options
 
@@ -25,7 +26,7 @@ set_propagated_clock [all_clocks]
 # REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGALIZE

@@ -48,8 +48,10 @@ global_route -start_incremental
 # Hold repair pads every endpoint near its margin once it runs, so each
 # repair runs only where sign-off's view misses its margin.
 repair_design
+set setup_repair_options {}
+stage_hook eco
 if {[worst_slack slow max] < $::env(ECO_SETUP_MARGIN)} {
-  repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_repair_options
 }
 if {[worst_slack fast min] < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -126,9 +128,7 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -verbose
 if {[dict size $touched] > 0 || $removed > 0} {
-  set detail_route_options {}
-  stage_hook [expr {$::env(LEVEL) eq "top" ? "top/detail_route" : "detail_route"}]
-  detailed_route -output_drc $::env(BUILD_DIR)/reports/${output}_route_drc.rpt -verbose 1 {*}$detail_route_options
+  detailed_route -output_drc $::env(BUILD_DIR)/reports/${output}_route_drc.rpt -verbose 1
   set antenna_violations [check_antennas -report_file $::env(BUILD_DIR)/reports/${output}_antenna.rpt]
   if {$antenna_violations > 0} {
     error "$antenna_violations antenna violations after the repair's routing"

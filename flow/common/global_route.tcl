@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/common/report.tcl
 # A route that ends with overflow stops the stage here, before any detailed
 # routing is spent on it.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set setup_repair_options {}
 stage_hook global_route
 global_route -verbose -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt
 
@@ -14,7 +15,7 @@ global_route -verbose -congestion_report_file $::env(BUILD_DIR)/reports/congesti
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -10,6 +10,7 @@ flavors = ["R", "L", "SL"]
 # READER
 # The platform's technology gives the layer map. Its LEF paths are relative
 # to where it lies, so the LEF and the cell layouts are named here in full.
+# The block's own abstract lies beside the DEF and is not read.
 technology = db.Technology()
 technology.load(f"{platform}/KLayout/asap7.lyt")
 options = technology.load_layout_options
@@ -18,6 +19,7 @@ config.lef_files = [f"{platform}/lef/asap7_tech_1x_201209.lef"] + [
     f"{platform}/lef/asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in flavors
 ]
 config.macro_resolution_mode = 0
+config.read_lef_with_def = False
 config.macro_layout_files = [f"{platform}/gds/asap7sc7p5t_28_{flavor}_220121a.gds" for flavor in flavors]
 
 layout = db.Layout()

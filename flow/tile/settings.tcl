@@ -61,7 +61,7 @@ set scan_lanes 4                 ;# columns that each chain snakes through
 set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set setup_margin 10              ;# ps kept at the slow corner for what routing may take
-set hold_margin 10               ;# ps at both corners, because hold inside a tile reads worse in flat timing
+set hold_margin 6                ;# ps at both corners; the repair after routing keeps 4 ps by sign-off's parasitics
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}  ;# every threshold flavor, as the placer asks

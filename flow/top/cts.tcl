@@ -11,6 +11,7 @@ source $::env(FLOW_DIR)/common/report.tcl
 # the two trees together where registers of both clocks meet.
 estimate_parasitics -placement
 set clock_tree_options {}
+set setup_repair_options {}
 stage_hook top/cts
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] {*}$clock_tree_options
 
@@ -47,7 +48,7 @@ set_propagated_clock [all_clocks]
 # Setup at the slow corner, hold at both.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGALIZE

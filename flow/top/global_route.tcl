@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/common/report.tcl
 # A route that ends with overflow stops the stage here.
 file mkdir $::env(BUILD_DIR)/reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set setup_repair_options {}
 stage_hook top/global_route
 global_route -verbose -congestion_report_file $::env(BUILD_DIR)/reports/8_congestion.rpt
 
@@ -15,7 +16,7 @@ global_route -verbose -congestion_report_file $::env(BUILD_DIR)/reports/8_conges
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

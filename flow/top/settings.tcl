@@ -91,9 +91,10 @@ set buffer_inputs 0              ;# the floorplan buffers each input at its pin
 set port_buffer BUFx4_ASAP7_75t_R
 
 # SCAN
-# The scan-enable pipeline registers and the first stages of the
-# synchronizers stay plain flops, and the scan flops of the top take the
-# always-on enable from its register. Chains follow the clocks in name
+# The scan-enable pipeline registers and both stages of the synchronizers
+# stay plain flops, so that no scan mux sits inside a synchronizer in
+# capture, and the scan flops of the top take the always-on enable from its
+# register. Chains follow the clocks in name
 # order, so the last chain holds the register port's flops, and the
 # constraints time its ports on reg_clk.
 set scan_chains 4
@@ -102,7 +103,7 @@ set scan_in_port scan_aon_in
 set scan_out_port scan_aon_out
 set scan_enable_port scan_en_aon
 set scan_enable_register scan_en_aon_q*
-set scan_exclude {scan_en_aon_q* scan_en_tile_q* *first_stage*}
+set scan_exclude {scan_en_aon_q* scan_en_tile_q* u_*_sync.*}
 set scan_not_last {*first_stage*}
 set scan_lanes 8
 
@@ -114,5 +115,5 @@ set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set reg_clk_delay_cell BUFx4_ASAP7_75t_R
 set reg_clk_step 20              ;# ps that one delay stage adds at the slow corner
 set setup_margin 10              ;# ps kept at the slow corner for what routing may take
-set hold_margin 15               ;# ps at both corners; 10 left one shift path 0.04 ps short at sign-off
+set hold_margin 5                ;# ps at both corners; the repair after routing keeps 2 ps by sign-off's parasitics
 set route_slack_floor -20        ;# ps of setup at global route below which detailed routing does not start
