@@ -465,7 +465,11 @@ Floorplan
   slices' wires run side by side (``runs/top-route-1.rst``). Channels lie on the site and row grid:
   10.368 um (24 sites of 0.432 um) between columns and at the east and west
   edges, 10.26 um (38 rows) at the south and north edges, at most 12 um
-  everywhere. They hold only always-on rows for repeaters.
+  everywhere. The channels beside the tiles carry wires only. Their rows lie
+  under placement blockages without taps, because a repeater there would sit
+  between two tiles that close every horizontal layer. The channels along
+  the south and north edges hold always-on rows for the input buffers and
+  repeaters.
 * Column c (0 to 3, west to east) holds pair 2c below the spine (R0, pins on
   its north edge) and pair 2c+1 above it (MX, pins on its south edge), so every
   tile's buses and clock pin face the spine.
@@ -474,6 +478,11 @@ Floorplan
   scan-enable registers at its west end.
 * South pins reach the spine through the channels beside their column on M5,
   or over the south tiles on M7. Each input is buffered at its pin.
+* The tile's abstract closes M1 to M6 over its outline, and its
+  obstructions end at the outline, so the top reaches every pin at the spine
+  edge. The tile's rails on M1 and M2 overhang its south and north edges by
+  9 nm, so the top keeps its own M1 and M2 wires 27 nm clear of those edges.
+  The same abstract is handed off.
 * Tile pins are on M5 along the spine edge with ``clk`` in the middle. West of
   it run the sample streams in the pair's order, then ``cfg_*`` and
   ``seed_*``. East of it run ``rst_n``, ``test_mode``, ``scan_en``,
@@ -494,8 +503,9 @@ Clock, scan and power
   enable.
 * Each tile has 4 chains. Top chain k of ``scan_tile_*`` runs through chain
   k mod 4 of the south tile, then of the north tile, of column k div 4. The 4
-  always-on chains never mix ``clk`` and ``reg_clk`` registers, and no chain
-  ends on a synchronizer's first stage. Chains stay inside one power domain
+  always-on chains never mix ``clk`` and ``reg_clk`` registers, and the
+  synchronizers and the scan-enable pipeline registers
+  stay plain flops outside the chains. Chains stay inside one power domain
   (the report on scan stitching for at-speed coverage, chapter 4).
 * Supplies are ``VDD`` (always-on), ``VDD_TILE`` (switched off-chip) and
   ``VSS`` (shared). The UPF has ``PD_AON`` and ``PD_TILE``. Tile outputs are
@@ -592,6 +602,23 @@ straps of the channels alone, the root buffer of the ``clk`` tree in the
 south channel saw 7.07% on ``VDD``, so the meshes and M7 now cover the edge
 channels too.
 
+The maps below show the static drop of each supply net at the workload,
+drawn by ``make ir-maps`` from the voltage that sign-off's ir check gives
+every supply pin. Each bin shows its worst pin, and each title names the
+sign-off run and the commit that made it. The tile's own grid drops
+1.62 mV (0.26%) on ``VDD`` and 1.58 mV (0.25%) on ``VSS``, within its share
+of 0.3%.
+
+.. figure:: images/ir_nbic_tile_VDD.png
+   :width: 70%
+
+   Drop on the tile's ``VDD``, which the top joins to ``VDD_TILE``.
+
+.. figure:: images/ir_nbic_tile_VSS.png
+   :width: 70%
+
+   Drop on the tile's ``VSS``.
+
 Tile port budgets
 -----------------
 
@@ -654,19 +681,28 @@ Budgets
 Timing exceptions
 -----------------
 
-The design has no multicycle path. The exceptions in the constraints are:
+The exceptions in the constraints are:
 
 * ``rst_n``, ``reg_rst_n`` and ``tile_rail_good`` are asynchronous and each
   enters a two-flop synchronizer. Only the wire to the first stage is bounded,
   to 1.25 ns, and hold does not apply.
-* At the top, scan data ports are false paths in ``func``, ``bypass`` and
-  ``capture``. A scan flop computes Q from SI only while its enable is high
+* At the top, scan data ports have a multicycle path of four cycles (hold
+  three) in ``func``, ``bypass`` and ``capture``. Scan data moves only at
+  the 10 ns shift period, which is four ``reg_clk`` cycles and eight ``clk``
+  cycles. A scan flop computes Q from SI only while its enable is high
   (``Q = SE ? SI : D``), ``func`` and ``bypass`` hold both enables low, and
   launch-off-shift capture drops the enable before the capture edge, so in
   these modes no value on a scan port reaches a flop or leaves one at the
   capture edge. The kit's scan flops time SI whatever the enable, which is
   why the case analysis alone does not remove these paths. ``shift`` times
-  them at 10 ns.
+  them at 10 ns. The scan simulation asserts that the enable at the first
+  and last flop of every chain is low at the capture edge
+  (``tests/scan_shift_tb.sv``), and a run with the enable held high fails
+  (``make scan-los-bad``).
+* Each chain's scan ports are timed on the clock of its flops. Chains follow
+  the clocks in name order, so ``scan_aon_in[3]`` and ``scan_aon_out[3]``
+  are on ``reg_clk`` and the other scan ports on ``clk``. The floorplan check
+  fails a chain whose flops are on another clock than its ports.
 * Case analysis holds ``test_mode`` and the scan enables per mode, and in
   ``bypass`` the sequencer's clamp and select registers, which stay set while
   the tiles are off.

@@ -53,6 +53,21 @@ gds = "build/nbic_tile/10_eco.gds"
 report = "build/signoff/nbic_tile/report.json"
 lib = { slow = "build/nbic_tile/nbic_tile_SS.lib", typical = "build/nbic_tile/nbic_tile_TT.lib", fast = "build/nbic_tile/nbic_tile_FF.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every access ends OKAY, unmapped addresses too (doc/interface.rst, Ports of nbic_top and Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "addresses are byte addresses of 32-bit registers and bits [1:0] are ignored (doc/interface.rst, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]"]
+reason = "no register has a writable field in bits [30:19]; the widest are PAIR_CFG to bit 18 and SW_SEED with [17:0] and [31] (doc/interface.rst, Registers)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "reg_rst_n", "tile_rail_good"]
