@@ -1,2 +1,7 @@
 # Only cells of failing paths change in setup repair, as in the flow.
 lappend setup_repair_options -few_cells
+
+# Repair stops where it judges more slack not worth the area, and left a
+# reg_clk to clk path into the sequencer 30 ps short. Slack is worth more
+# here, where the spine has room to spare.
+set_opt_config -area_per_period 20
