@@ -43,7 +43,7 @@ build/$(2)/1_floorplan.stamp: build/$(2)/synth.stamp $(if $(filter top,$(1)),bui
 
 build/$(2)/1_floorplan.odb build/$(2)/1_floorplan.def: build/$(2)/1_floorplan.stamp
 
-$(call pnr_stage,$(1),$(2),2_global_place,1_floorplan,flow/common/global_place.tcl)
+$(call pnr_stage,$(1),$(2),2_global_place,1_floorplan,flow/$(if $(filter top,$(1)),top,common)/global_place.tcl)
 $(call pnr_stage,$(1),$(2),3_scan_stitch,2_global_place,flow/common/scan_stitch.tcl)
 $(call pnr_stage,$(1),$(2),4_detail_place,3_scan_stitch,flow/common/detail_place.tcl)
 $(call pnr_stage,$(1),$(2),5_clock_estimate,4_detail_place,flow/common/clock_estimate.tcl)

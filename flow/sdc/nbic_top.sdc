@@ -80,6 +80,12 @@ set_input_delay {*}$symbol_clock -max 500 $clk_in
 set_input_delay {*}$symbol_clock -min 0 $clk_in
 set_output_delay {*}$symbol_clock -max 500 $clk_out
 set_output_delay {*}$symbol_clock -min 0 $clk_out
+# test_mode forces the rail enable through the sequencer's override. Every
+# sign-off mode holds test_mode constant, so this port-to-port path is never
+# timed there, and the flow leaves it out as well.
+if {$mode eq "flow"} {
+  set_false_path -from [get_ports test_mode] -to [get_ports tile_rail_en]
+}
 
 # SCAN DATA
 # Each chain's ports are timed on the clock of its flops. The last chain of

@@ -29,16 +29,18 @@ set tap_distance 25              ;# the kit allows 30 um from a tap
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
-set m5_strap_offset 2.7
+set m5_strap_pitch 2.7            ;# 5.4 left 0.304% of drop at a clock leaf buffer against the tile's 0.3%
+set m5_strap_offset 1.35
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
 set m6_strap_offset 2.7
 
 # ROUTING
-# M6 carries the grid straps, which are also the tile's supply pins.
-set signal_layers M1-M5
+# M6 carries the grid straps, which are also the tile's supply pins. No
+# signal is routed on M1: the router's M1 jogs and patches beside a pin
+# leave its V0 narrower than the M1 above it (V0.M1.AUX.3 in the GDS).
+set signal_layers M2-M5
 set clock_layers M4-M5
 set route_slack_floor -20        ;# ps of setup at global route below which detailed routing does not start
 

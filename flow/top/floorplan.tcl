@@ -161,10 +161,11 @@ global_connect
 # SPINE REGION
 # The top's own cells are held in the spine. Port buffers and later repair
 # buffers join no group and may stand in the channels.
+set spine_lower [expr {round($spine_bottom * $dbu)}]
+set spine_upper [expr {round($spine_top * $dbu)}]
 set region [odb::dbRegion_create $block spine]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region 0 [expr {round($spine_bottom * $dbu)}] \
-  [expr {round($width * $dbu)}] [expr {round($spine_top * $dbu)}]
+odb::dbBox_create $region 0 $spine_lower [expr {round($width * $dbu)}] $spine_upper
 set group [odb::dbGroup_create $region spine_cells]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -172,6 +173,16 @@ foreach inst [$block getInsts] {
     $group addInst $inst
   }
 }
+
+# Where the register file's and the scanner's wires cross the pair slices
+# of column 1, at x = 115 to 122 um, the router left 42 markers with more
+# nets than tracks. Cells there are held to a lower density, so that their
+# pins leave tracks to the wires that pass. Global placement alone reads it.
+lassign $relief_x relief_left relief_right
+set relief [odb::dbBlockage_create $block [expr {round($relief_left * $dbu)}] $spine_lower \
+  [expr {round($relief_right * $dbu)}] $spine_upper]
+$relief setMaxDensity $relief_density
+$relief setSoft
 
 # PORT BUFFERS
 # Each input is buffered at its pin and the buffer is fixed there, so that

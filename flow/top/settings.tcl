@@ -76,8 +76,8 @@ set bump_rows {
 }
 
 # ROUTING
-# M8 and M9 carry only supplies.
-set signal_layers M1-M7
+# M8 and M9 carry only supplies. No signal is routed on M1, as in the tile.
+set signal_layers M2-M7
 set clock_layers M4-M7
 
 # FILL
@@ -86,6 +86,8 @@ set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # PLACEMENT
 # The top's own logic is held in the spine. Buffers that repair adds later
 # may also use the channels.
+set relief_x {108.0 134.0}       ;# um of the spine where the register file's and the scanner's wires cross the pair slices of column 1
+set relief_density 25            ;# percent of the rows there that cells may fill
 set place_density 0.55              ;# evens out the spine, whose west half filled to 69% in 20 um bins at 0.62
 set buffer_inputs 0              ;# the floorplan buffers each input at its pin
 set port_buffer BUFx4_ASAP7_75t_R
