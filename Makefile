@@ -68,10 +68,10 @@ include flow/pnr.mk
 
 # PROJECT CHECKS
 include tests/checks.mk
--include tests/acceptance.mk
+include tests/acceptance.mk
 
 # HAND-OFF AND POWER MAPS
--include flow/handoff.mk
+include flow/handoff.mk
 
 # PLACED CHECKS
 # Unconstrained endpoints, constraints that match nothing and unconnected
@@ -177,11 +177,13 @@ SIGNOFF_LOG_DIR := build/signoff_checks
 .PHONY: signoff-tile signoff-top
 # Only SIGNOFF PASS passes.
 signoff-tile: final-tile $(TILE_VIEWS)
-	set -o pipefail; signoff run signoff/nbic_tile.toml -j $(SIGNOFF_JOBS) | tee build/signoff_tile.log
+	set -o pipefail; signoff run signoff/nbic_tile.toml -j $(SIGNOFF_JOBS) | tee build/signoff_tile.log; \
+	  status=$$?; git describe --always --dirty > build/signoff/nbic_tile/commit.txt; exit $$status
 	@grep -q '^SIGNOFF PASS' build/signoff_tile.log
 
 signoff-top: final-top $(TILE_VIEWS)
-	set -o pipefail; signoff run signoff/nbic_top.toml -j $(SIGNOFF_JOBS) | tee build/signoff_top.log
+	set -o pipefail; signoff run signoff/nbic_top.toml -j $(SIGNOFF_JOBS) | tee build/signoff_top.log; \
+	  status=$$?; git describe --always --dirty > build/signoff/nbic_top/commit.txt; exit $$status
 	@grep -q '^SIGNOFF PASS' build/signoff_top.log
 
 signoff:

@@ -30,13 +30,87 @@ ports                             edge   clock        budget outside the block
 ``tile_rail_good``                west   async        synchronized inside
 ``irq``                           west   ``reg_clk``  registered output
 ``test_mode``                     west   static
-``scan_en_*``, ``scan_*_in/out``  west   ``clk``
+``scan_en_*``, ``scan_*_in/out``  west   ``clk``      chain 3 of ``scan_aon_*`` on
+                                                      ``reg_clk``
 ================================  =====  ===========  ===============================
 
-The south pins run pair 0 to pair 7 from west to east, each pair in the DSP
-neighbour's order (``in_data`` LSB first, ``in_valid``, ``err_data``,
-``err_valid``, ``out_data``, ``out_valid``). ``out_data`` is zero in every
-cycle in which ``out_valid`` is low.
+Pin placement
+~~~~~~~~~~~~~
+
+The outline is 388.800 x 209.520 um. Signal pins lie on two edges only:
+the 296 pair-stream pins on the south edge in M5, and the other 156 pins on
+the west edge in M4, within the height of the always-on spine. The pins are
+placed on free tracks between the supply straps, so their pitch is not
+uniform. Exact positions are in the top's LEF.
+
+South pins run pair 0 to pair 7 from west to east. Within a pair they follow
+the DSP neighbour's order, each bus LSB first: ``in_data``, ``in_valid``,
+``err_data``, ``err_valid``, ``out_data``, ``out_valid``. Pair 2c lies under
+the west half of tile column c and pair 2c+1 under its east half, at a pitch
+of about 1.25 um.
+
+=====  ==================  =====  ==================
+pair   x, um               pair   x, um
+=====  ==================  =====  ==================
+0      5.196 to 51.948     4      194.412 to 241.164
+1      53.004 to 99.756    5      242.220 to 288.972
+2      99.804 to 146.556   6      289.020 to 335.772
+3      147.612 to 194.364  7      336.828 to 383.580
+=====  ==================  =====  ==================
+
+West pins run from south to north as below, at a pitch of 0.096 um with a
+few gaps. Within a group they follow the order of the port tables in *Ports
+and registers*, each bus LSB first. ``clk`` sits on the spine's centre line,
+with the write side of the register port below it and the read side, the
+power and the test pins above it.
+
+==============================================================  ==================
+pins, south to north                                            y, um
+==============================================================  ==================
+``rst_n``, ``reg_rst_n``, ``reg_clk``                           93.996 to 94.284
+write address and data, ``s_axil_awaddr`` to ``s_axil_wready``  94.476 to 103.020
+write response, ``s_axil_bresp`` to ``s_axil_bready``           103.212 to 103.692
+``tile_rail_en``, ``tile_rail_good``, ``irq``                   103.884 to 104.172
+``clk``                                                         104.748
+``test_mode``, ``scan_en_aon``, ``scan_en_tile``                105.276 to 105.468
+scan data, ``scan_aon_in`` to ``scan_tile_out``                 105.564 to 109.980
+read address, ``s_axil_araddr`` to ``s_axil_arready``           110.076 to 111.516
+read data, ``s_axil_rdata`` to ``s_axil_rready``                111.612 to 115.548
+==============================================================  ==================
+
+Pair streams
+~~~~~~~~~~~~
+
+The number formats and the sign of the error are agreed with the DSP
+neighbour as follows. Every word is a two's complement integer, with the
+weight of its LSB given relative to full scale 1.0.
+
+==================  ====  =====  ==============================================
+port                bits  LSB    contents
+==================  ====  =====  ==============================================
+``pairP_in_data``   12    2^-11  sample from the echo and NEXT canceller
+``pairP_err_data``  8     2^-11  slicer input minus decision, saturated
+``pairP_out_data``  14    2^-13  sample to the equalizer, zero while
+                                 ``out_valid`` is low
+==================  ====  =====  ==============================================
+
+- The output has the input's scale with two more fraction bits, so an input
+  of 100 leaves as 400 in the tiles and in the bypass alike. A PAM16 half
+  spacing of 64 input LSBs is 64 error LSBs and 256 output LSBs.
+- The error must be the slicer input minus the decision. With the opposite
+  sign every notch and FIR weight steps away from the minimum instead of
+  toward it.
+- The error must come from the equalizer after the canceller, once that
+  equalizer has cancelled the notch tail (a decision-feedback equalizer, for
+  example). The error of the canceller's own output still holds the tail,
+  and with it a tone is often left less than 20 dB down after 20,000 cycles.
+- A sample presented in cycle c leaves in cycle c + 16, in every power state.
+  The error of a sample must arrive a fixed D cycles after the sample leaves
+  on ``pairP_out_data``, with D from 0 to 31, and software writes D to
+  ``PAIR_CFG.DELAY``.
+- Each stream carries at most one sample per ``clk`` cycle, qualified by its
+  valid bit, and gaps are allowed. An error updates the loops only if
+  ``err_valid`` is high and its sample was valid.
 
 Clocks
 ~~~~~~
@@ -49,6 +123,8 @@ clock          period   requirement
 both, shift    10 ns    driven by the tester
 =============  =======  ===================================================
 
+- ``clk`` enters on the west edge at the spine's centre line, and the block
+  builds its own trees for both clocks.
 - Paths between the two clocks are timed as ordinary synchronous paths on the
   1.25 ns edge pair. The constraints define both clocks at their pins with no
   offset, so the chip must deliver them phase-aligned. Skew between the two
@@ -96,45 +172,111 @@ The block has no power switch. The board switches ``VDD_TILE`` from
 - With ``test_mode`` set, ``tile_rail_en`` is forced high, so the board must
   power ``VDD_TILE`` during scan test.
 
-Supplies
-~~~~~~~~
+A power-up and a power-down run as follows, counted in ``clk`` cycles. The
+timer values are the defaults of ``SEQ_TIMING``.
+
+=========  =====================  ================================================
+state      length                 pins and tiles
+=========  =====================  ================================================
+OFF                               ``tile_rail_en`` low, tiles clamped, in reset,
+                                  bypass selected
+RAMP       the board's ramp       ``tile_rail_en`` high, waiting for the
+                                  synchronized rail-good
+RESET      16 (RESET_CYCLES)      tiles powered, clamped and in reset, clock
+                                  running
+WARM       24 (FILL_CYCLES)       clamps open, then reset released, then seeds
+                                  loaded, while the tile pipelines fill
+ON                                tile outputs selected at a sample boundary
+DRAIN      4                      bypass selected, clamped, reset asserted, then
+                                  ``tile_rail_en`` low
+=========  =====================  ================================================
+
+Every tile output is clamped to 0 in the spine whenever ``VDD_TILE`` may be
+off or ramping, and the pair outputs then carry the bypass.
+
+Supplies and bumps
+~~~~~~~~~~~~~~~~~~
 
 ==============  =============================  ================================
 supply          feeds                          bumps
 ==============  =============================  ================================
-``VDD``         always-on top (spine)          over the spine
-``VDD_TILE``    the eight tiles, switched      at least one over each tile
-``VSS``         both, shared                   over spine and tiles
+``VDD``         always-on top (spine)          4, on the spine's row
+``VDD_TILE``    the eight tiles, switched      8, one over each tile
+``VSS``         both, shared                   12, on every row
 ==============  =============================  ================================
 
-- Both rails run at the same voltage, 0.63 V at the slow corner and 0.77 V
-  at the fast one, so there are no level shifters.
-- Bumps sit on a 50 um array on M9, in three rows, with about 8 ``VDD_TILE``,
-  3 ``VDD`` and 10 ``VSS`` sites at the first outline of 370 x 190 um.
+- Both rails run at the same voltage, 0.63 V at the slow corner, 0.70 V at
+  the typical one and 0.77 V at the fast one, so there are no level shifters.
+- M8 and M9 carry only supplies. The block's M9 mesh is its supply
+  connection, and the chip places a bump on each site below.
+- The block's IR analysis feeds each site as an ideal 20 um pad centred on
+  it. Drop in the bumps, the package and the board is the chip's own.
 - Static IR drop is held within 3% per rail at 1.25 times the peak workload,
-  split as 0.3% inside the tile and 2.1% at the top.
+  split as 0.3% inside the tile and 2.1% at the top. The maps are in the
+  plan, section *Power grid*, and among the hand-off views.
 - There is no retention. Tile state is lost at power-down, and the tiles
   start from reset and fresh seeds after every power-up.
+
+The sites lie on a 50 um array at x = 19.4 + 50 k um (k = 0 to 7), in three
+rows: on the spine's centre line and 50 um above and below it. Every tile
+lies under two sites of its row, one ``VDD_TILE`` and one ``VSS``.
+
+=========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+y, um      x 19.4      69.4        119.4       169.4       219.4       269.4       319.4       369.4
+=========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+154.76     VDD_TILE    VSS         VDD_TILE    VSS         VDD_TILE    VSS         VDD_TILE    VSS
+104.76     VSS         VDD         VSS         VDD         VDD         VSS         VDD         VSS
+54.76      VSS         VDD_TILE    VSS         VDD_TILE    VSS         VDD_TILE    VSS         VDD_TILE
+=========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 Scan test
 ~~~~~~~~~
 
 - ``test_mode`` is static and is set for shift and capture. It opens the
-  clamps, forces ``tile_rail_en`` high, selects the bypass and lets the tile
-  reset follow the synchronized ``rst_n``.
+  clamps, forces ``tile_rail_en`` high and lets the tile reset follow the
+  synchronized ``rst_n``. The output select stays with its own scan flop.
 - Scan enables are per power domain. ``scan_en_aon`` and ``scan_en_tile``
   each pass a pipeline register on ``clk``, so they act one ``clk`` edge after
-  the pin. Capture is launch-off-shift at 800 MHz.
-- Shift runs at 10 ns on both clocks.
+  the pin.
+- Chains stay inside one power domain, and no always-on chain mixes the two
+  clocks (the report on scan stitching for at-speed coverage, chapter 4).
+- Every scan flop passes its bit on from QN, so a chain of odd length
+  delivers the pattern inverted.
 
-================================  ======  ======================================
-chains                            count   path
-================================  ======  ======================================
-``scan_aon_in/out[3:0]``          4       always-on flops, never mixing clocks
-``scan_tile_in/out[15:0]``        16      chain k passes chain k mod 4 of the
-                                          south tile, then of the north tile,
-                                          of column k div 4
-================================  ======  ======================================
+The lengths below are those of the stitch records, and the scan shift
+simulation of the final netlists (``make scan-tile scan-top``) measures the
+same lengths and polarities.
+
+=====================================  ===========  =====  ========
+chains                                 clock        flops  inverted
+=====================================  ===========  =====  ========
+``scan_aon[0]``                        ``clk``      1,582  no
+``scan_aon[1]``, ``scan_aon[2]``       ``clk``      1,583  yes
+``scan_aon[3]``                        ``reg_clk``  714    no
+``scan_tile[k]``, k mod 4 from 0 to 2  ``clk``      2,128  no
+``scan_tile[k]``, k mod 4 = 3          ``clk``      2,130  no
+=====================================  ===========  =====  ========
+
+Chain k of ``scan_tile`` passes chain k mod 4 of the south tile, then the
+same chain of the north tile, of column k div 4. Each tile holds four
+chains of 1,064, 1,064, 1,064 and 1,065 flops.
+
+Capture is launch-off-shift at 800 MHz (At-speed Testing of SOC ICs,
+section 3.5). A pattern runs as follows.
+
+1. Set ``test_mode`` and power ``VDD_TILE``. Hold ``rst_n`` and
+   ``reg_rst_n`` low for a first unload that reads the reset state.
+2. Run both clocks at 10 ns with their rising edges together, and raise
+   ``scan_en_aon`` and ``scan_en_tile``. Shifting starts at the second rising
+   ``clk`` edge after the pins rise.
+3. Shift in, with scan inputs changed away from the rising edges. Chain 3 of
+   ``scan_aon`` shifts on ``reg_clk``.
+4. Drop both scan enables within the last shift cycle, before its rising
+   edge. The pipeline registers still hold 1 at that edge, so every flop
+   shifts once more and launches the transition, and they hold 0 from then on.
+5. Give one rising edge of ``clk`` 1.25 ns after the launch edge, and one of
+   ``reg_clk`` 2.5 ns after it. These capture.
+6. Raise the scan enables again and shift out at 10 ns.
 
 Interrupt
 ~~~~~~~~~
@@ -145,30 +287,46 @@ Interrupt
 Hand-off views
 --------------
 
-``make handoff`` builds every level and writes its views to
+``make handoff`` writes the views of both levels to
 ``build/handoff/<level>/``, with ``<level>`` one of ``nbic_top`` and
-``nbic_tile``.
+``nbic_tile``. They come from each level's final database, the one after
+the repair against sign-off's parasitics (``10_eco`` at both levels). The
+target is a sequence of copies and view writers, and it builds what is
+missing first. ``make handoff-tile`` and ``make handoff-top`` write one level
+each.
 
-===============  ===================================  ============================================
-view             file                                 contents
-===============  ===================================  ============================================
-layout           ``<level>.gds``                      final layout, the top's with the tiles in it
-abstract         ``<level>.lef``                      outline, pins and blockages
-slow timing      ``<level>_SS.lib``                   SS 0.63 V 100 C
-fast timing      ``<level>_FF.lib``                   FF 0.77 V 0 C
-netlist          ``<level>.v``                        routed netlist with scan chains
-parasitics       ``<level>.spef``                     extracted from the final layout
-functional mode  ``<level>_func.sdc``                 constraints
-bypass mode      ``<level>_bypass.sdc``               constraints with the tiles off, top only
-shift mode       ``<level>_shift.sdc``                constraints of scan shift at 100 MHz
-capture mode     ``<level>_capture.sdc``              constraints of at-speed capture
-power intent     ``<level>.upf``                      domains, supplies and isolation
-IR maps          ``ir_VDD.png``, ``ir_VDD_TILE.png``  static drop of each rail, top only
-===============  ===================================  ============================================
+================  ================================================  ==============================================
+view              file                                              contents
+================  ================================================  ==============================================
+layout            ``<level>.gds``                                   final layout, the top's merged with the tile's
+abstract          ``<level>.lef``                                   outline, pins and obstructions; the tile's is
+                                                                    the one that the top was built with
+slow timing       ``<level>_SS.lib``                                SS 0.63 V 100 C
+typical timing    ``<level>_TT.lib``                                TT 0.70 V 25 C
+fast timing       ``<level>_FF.lib``                                FF 0.77 V 0 C
+netlist           ``<level>.v``                                     final netlist with scan chains, without taps
+                                                                    and fill
+parasitics        ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``   sign-off's extraction of the final layout
+constraints       ``<level>.sdc``                                   every mode, selected by ``NBIC_MODE``
+mode constraints  ``<level>_<mode>.sdc``                            one mode: sets ``NBIC_MODE`` and reads
+                                                                    ``<level>.sdc`` from its own folder
+power intent      ``<level>.upf``                                   domains, supplies and isolation
+IR maps           ``ir_<level>_<net>.png``                          static drop of each supply net of the level
+================  ================================================  ==============================================
+
+- The modes are ``func``, ``shift`` and ``capture`` at both levels, and
+  ``bypass`` (tiles off and clamped) at the top.
+- The mode files also mark the clock trees as built, so that the port
+  budgets count from the mean clock arrival of the final layout.
+- The kit has one set of extraction rules, so the three SPEF files hold the
+  same values. Sign-off times the slow and the fast corner on them.
+- The Liberty views are written from an SDC without driving cells, one
+  corner a session, so that no arc counts the driver of the clock port.
 
 The chip integrates the top's views. The top's netlist instantiates
 ``nbic_tile``, so a netlist simulation or a flat timing run also reads the
-tile's netlist and parasitics.
+tile's netlist and parasitics, with each tile's SPEF read under its instance
+(``u_tile0`` to ``u_tile7``).
 
 Power intent
 ~~~~~~~~~~~~
@@ -264,3 +422,28 @@ drops ``tile_rail_en``, sets ``FAULT.RAIL_FAULT`` and raises ``irq``.
 3. Write 1 to ``FAULT.RAIL_FAULT``, which clears it and ``irq``. A new fault in
    the same cycle as the clear keeps the bit set.
 4. Once the board is ready, set ``CTRL.POWER_REQ`` again.
+
+Open items
+----------
+
+- The block is not signed off. The rows still open stand in
+  ``signoff/pending``, and the README gives the latest figures of both
+  levels.
+- The shared SDC files source the sign-off installation's SDC helper by its
+  absolute path (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which
+  names the register nearest the mean clock arrival as the reference pin of
+  the port budgets. A chip flow without that installation must replace that
+  line with its own procedure of the same name, which returns ``-clock
+  CLOCK`` and, behind the tree, a ``-reference_pin``.
+- The three SPEF files are one extraction. A chip flow that times RC corners
+  apart must extract the top again with its own corner rules.
+- Every chain has been simulated in shift with one launch-off-shift capture
+  cycle, but no ATPG patterns have been generated, so fault coverage is not
+  known.
+- The block's IR run feeds each bump site as a 20 um pad over the M9 lines
+  below it. The chip's bump cell, its connection onto M9 and the drop outside
+  the block have not been analysed.
+- The tile's last IR run gives 0.304% on ``VDD``, just over its share of
+  0.3%, and the top's maps come from a layout in which 17 nets still touched
+  others (plan, section *Power grid*). ``make ir-maps`` redraws both from the
+  next final databases.
