@@ -11,8 +11,3 @@ set_signoff_parts -noise_cures 0
 # after it then paid 2,097 buffers for what that broke. Only cells of
 # failing paths change.
 lappend setup_repair_options -few_cells
-
-# Repair stops where it judges more slack not worth the area, and left a
-# reg_clk to clk path into the sequencer 30 ps short. Slack is worth more
-# here, where the spine has room to spare.
-set_opt_config -area_per_period 20
