@@ -113,7 +113,7 @@ build/nbic_tile/9_final.v build/nbic_tile/9_final.spef: build/nbic_tile/9_final.
 ECO_DIR := build/eco_parasitics
 # Hold inside a tile can read a few ps worse in flat timing than alone.
 ECO_MARGINS_tile := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=4
-ECO_MARGINS_top := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=2
+ECO_MARGINS_top := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=-0.001
 
 # $(1) level, $(2) design, $(3) routed stage, $(4) inputs of the stage, $(5)
 # the router's marker report of the routed stage

@@ -101,24 +101,12 @@ foreach inst $changed {
   }
 }
 
-# Nets that the router left in a violation are routed again too.
+# Markers that the router left are counted, and routing goes on from the
+# wires that it left around them.
 set route_markers 0
 if {[file exists $::env(ECO_ROUTE_DRC)]} {
   set drc [open $::env(ECO_ROUTE_DRC)]
-  foreach line [split [read $drc] "\n"] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      incr route_markers
-      foreach source $sources {
-        if {![regexp {^net:(.+)$} $source -> name]} {
-          continue
-        }
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          dict set touched $name $net
-        }
-      }
-    }
-  }
+  set route_markers [regexp -all -line {^violation type:} [read $drc]]
   close $drc
 }
 lappend lines [format "router markers before repair: %d" $route_markers]
@@ -127,7 +115,7 @@ dict for {name net} $touched {
   odb::dbWire_destroy [$net getWire]
 }
 global_route -end_incremental -verbose
-if {[dict size $touched] > 0 || $removed > 0} {
+if {[dict size $touched] > 0 || $removed > 0 || $route_markers > 0} {
   detailed_route -output_drc $::env(BUILD_DIR)/reports/${output}_route_drc.rpt -verbose 1
   set antenna_violations [check_antennas -report_file $::env(BUILD_DIR)/reports/${output}_antenna.rpt]
   if {$antenna_violations > 0} {

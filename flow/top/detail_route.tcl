@@ -26,6 +26,20 @@ set detail_route_options {}
 stage_hook top/detail_route
 detailed_route -output_drc $::env(BUILD_DIR)/reports/9_route_drc.rpt -verbose 1 {*}$detail_route_options
 
+# A further call goes on from the wires that the last one left, and has
+# closed what one call could not where the wires cross column 1.
+set route_calls 3
+proc route_markers {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+for {set call 2} {$call <= $route_calls && [route_markers $::env(BUILD_DIR)/reports/9_route_drc.rpt] > 0} {incr call} {
+  puts "detailed route call $call: [route_markers $::env(BUILD_DIR)/reports/9_route_drc.rpt] markers left"
+  detailed_route -output_drc $::env(BUILD_DIR)/reports/9_route_drc.rpt -verbose 1 {*}$detail_route_options
+}
+
 # FILL
 filler_placement $fill_cells
 global_connect

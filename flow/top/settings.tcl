@@ -117,5 +117,5 @@ set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set reg_clk_delay_cell BUFx4_ASAP7_75t_R
 set reg_clk_step 20              ;# ps that one delay stage adds at the slow corner
 set setup_margin 10              ;# ps kept at the slow corner for what routing may take
-set hold_margin 5                ;# ps at both corners; the repair after routing keeps 2 ps by sign-off's parasitics
+set hold_margin -0.001           ;# ps; at zero or above, repair also pads every endpoint that meets hold narrowly (3,363 buffers for 32 endpoints at global route)
 set route_slack_floor -20        ;# ps of setup at global route below which detailed routing does not start
