@@ -14,7 +14,7 @@ OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit
 PNR_COMMON := flow/common/lef.tcl flow/common/liberty.tcl flow/common/load.tcl \
   flow/common/pins.tcl flow/common/report.tcl flow/common/scan.tcl
 # The hooks of the routing stages are read by those stages alone.
-ROUTE_HOOKS := $(addprefix $(PNR_HOOK_DIR)/,cts.tcl global_route.tcl detail_route.tcl eco.tcl)
+ROUTE_HOOKS := $(addprefix $(PNR_HOOK_DIR)/,cts.tcl global_route.tcl detail_route.tcl eco.tcl eco_route_end.tcl)
 PNR_HOOKS := $(filter-out $(ROUTE_HOOKS),$(wildcard $(PNR_HOOK_DIR)/*.tcl))
 PNR_ENV_tile := PNR_HOOK_DIR=$(PNR_HOOK_DIR) LEVEL=tile BUILD_DIR=build/nbic_tile SDC=$(TILE_SDC)
 # The top reads the tile's own abstract, as it is handed off.
@@ -125,7 +125,7 @@ $(ECO_DIR)/$(2).stamp: build/$(2)/$(3).stamp FORCE
 
 build/$(2)/$(FINAL_STAGE_$(1)).stamp: private THREADS := 8
 build/$(2)/$(FINAL_STAGE_$(1)).stamp: build/$(2)/$(3).stamp $(ECO_DIR)/$(2).stamp FORCE
-	@flow/redo.sh $$@ build/$(2)/logs/$(FINAL_STAGE_$(1)).log build/$(2)/$(3).odb flow/common/eco.tcl $(PNR_HOOK_DIR)/eco.tcl \
+	@flow/redo.sh $$@ build/$(2)/logs/$(FINAL_STAGE_$(1)).log build/$(2)/$(3).odb flow/common/eco.tcl $(PNR_HOOK_DIR)/eco.tcl $(PNR_HOOK_DIR)/eco_route_end.tcl \
 	  $(ECO_DIR)/$(2)/parasitics/SS.spef $(ECO_DIR)/$(2)/parasitics/FF.spef $(5) $(4) -- \
 	  env $(PNR_ENV_$(1)) $(ECO_MARGINS_$(1)) ECO_INPUT=$(3) ECO_OUTPUT=$(FINAL_STAGE_$(1)) ECO_ROUTE_DRC=$(5) \
 	  ECO_SPEF_DIR=$(ECO_DIR)/$(2)/parasitics THREADS=8 $$(PNR_RUN) flow/common/eco.tcl

@@ -117,6 +117,7 @@ dict for {name net} $touched {
 global_route -end_incremental -verbose
 if {[dict size $touched] > 0 || $removed > 0 || $route_markers > 0} {
   detailed_route -output_drc $::env(BUILD_DIR)/reports/${output}_route_drc.rpt -verbose 1
+  stage_hook eco_route_end
   set antenna_violations [check_antennas -report_file $::env(BUILD_DIR)/reports/${output}_antenna.rpt]
   if {$antenna_violations > 0} {
     error "$antenna_violations antenna violations after the repair's routing"
