@@ -26,6 +26,39 @@ top            nbic_top                           20,000 of its own
 ``NOTCHES`` is set in ``nbic_pkg`` and the tile is instantiated without a
 parameter override. Pair p is served by ``u_tile<p>``.
 
+Cell count
+~~~~~~~~~~
+
+Synthesis gives 23,293 tile cells and 21,740 of the top's own. Placement,
+the clock tree and repair then add cells of their own. The table counts the
+final databases by the step that placed each cell (``make cell-growth``,
+tile-route-5 and top-route-16 in ``runs/runs.csv``; the top's layout is routed but
+not yet signed off), taps apart.
+
+==================  ===========  ===========
+kind                tile         top
+==================  ===========  ===========
+from synthesis      23,143       21,668
+port buffers        178          267
+clock tree          409          391
+hold buffers        882          4,640
+repeaters           2            1,437
+timing repair       1,085        6,148
+placed cells        25,699       34,551
+taps                1,088        1,531
+==================  ===========  ===========
+
+Most hold buffers guard short paths that the clock tree's skew leaves, in
+the tile the scan paths from one flop's QN to the next one's SI, and at the
+top the seed and configuration registers of the pair slices, which take
+data from the register file on ``reg_clk`` and are clocked on ``clk``
+behind the seed clock gates, later than the mean arrival to which
+``reg_clk`` is delayed. ``runs/eco-1.rst`` gives the counts before and
+after the hold margins were set from the gap to sign-off.
+
+The whole design holds 8 x 25,699 tile cells and 34,551 of the top's own,
+240,143 in all, against the 220,000 that the architecture plans.
+
 Timing modes are ``func``, ``bypass`` (top only, tiles off and clamped),
 ``shift`` (scan shift at 100 MHz) and ``capture`` (at-speed capture, launch off
 shift). Shift and capture hold ``test_mode`` at 1. The scan enables are held
@@ -584,9 +617,10 @@ about 0.4% for the vias, M7 and the spine's M6 and M5, which the model
 leaves out and the sign-off run counts. Each bump goes to sign-off as feed
 points along its own net's M9 lines under the pad.
 
-The routed levels draw less than the estimate. The tile's sign-off run
-measures 7.22 mW a tile at the workload and the top's own cells 10.2 mW,
-67.9 mW in all, and the top's sign-off IR run on its routed grid gives:
+The routed levels draw less than the estimate. The tile's final sign-off
+run (tile-route-5) measures 7.31 mW a tile at the workload. The top's last
+sign-off IR run (top-route-6, whose grid the top still has) measured the
+top's own cells at 10.2 mW, 67.9 mW in all, and gives:
 
 ==========  ======================
 rail        drop at the workload
@@ -606,8 +640,11 @@ The maps below show the static drop of each supply net at the workload,
 drawn by ``make ir-maps`` from the voltage that sign-off's ir check gives
 every supply pin. Each bin shows its worst pin, and each title names the
 sign-off run and the commit that made it. The tile's own grid drops
-1.62 mV (0.26%) on ``VDD`` and 1.58 mV (0.25%) on ``VSS``, within its share
-of 0.3%.
+0.81 mV (0.129%) on ``VDD`` and 0.83 mV (0.132%) on ``VSS`` in its final
+sign-off run (tile-route-5), within its share of 0.3%. With M5 straps at
+5.4 um it dropped 1.91 mV (0.304%) at a clock leaf buffer, so the tile's M5
+straps stand at 2.7 um. The top's maps are drawn from its whole sign-off
+run, which is still open.
 
 .. figure:: images/ir_nbic_tile_VDD.png
    :width: 70%

@@ -16,3 +16,12 @@ top-signoff-1,9255440,nbic_top,sign-off,36.6,0,-0.04,0,3,4629.6,32523,"whole run
 flat-timing-1,30a7fd5,both,flat timing,28.6,0,9.6,,,,,"routed tile (9_final) in the routed top (10_final), extracted SPEF of each, every mode at SS and FF, 0 unannotated nets"
 top-route-5,1bdf248+flow,nbic_top,sign-off,44.1,0,0.8,0,0,,32822,"input buffers and their nets named apart (input_* and buffered_*); hold margin 15 ps; partial sign-off of rtl, structure, crossings, equiv, power, ir, parasitics, slack, constrained and gatesim: rtl, equiv, gatesim, parasitics, power and slack pass; ir 7.07% VDD and 6.91% VSS in the south edge channel; 67.96 mW"
 top-route-6,1bdf248+flow,nbic_top,sign-off,41.0,0,-0.33,0,0,4683.5,32831,"M8, M9 and M7 of VDD and VSS over the edge channels, M9 VDD over the channels between tiles, VDD_TILE across the spine on every eighth M9 line over a tile; partial sign-off of grid, routing, power, ir and slack: IR 0.57% VDD_TILE, 0.61% VSS, 0.83% VDD against 2.1%; hold -0.33 ps at FF on pair0_in_data[2], 2 endpoints"
+tile-route-3,2fd2111,nbic_tile,repair stage,47.6,0,6.6,0,0,4217.9,26446,"hold margin 6 ps and setup repair held to failing paths before routing; sign-off's parasitics in the repair stage: setup +47.6 ps SS, hold +6.6 ps FF, no repair needed; 1,444 hold buffers (1,704 before)"
+tile-route-4,b9ee051,nbic_tile,sign-off,53.2,0,6.1,0,1,4189.8,26110,"no signal routing on M1; whole sign-off fails only ir: 0.304% on VDD at a clock leaf buffer against 0.3%; drc window with the V0.M1.AUX.3 marker of the M1 patches seen before this change"
+tile-route-5,b9ee051,nbic_tile,sign-off,54.8,0,6.2,0,0,4126.1,25699,"M5 straps at 2.7 um; SIGNOFF PASS, recorded (runs/signoff-tile-2.rst); IR 0.129% VDD, 0.132% VSS; 882 hold buffers; 7.31 mW"
+top-route-7,656ce22,nbic_top,detail route,,,13.0,0,,,34115,"synchronizer first stages out of the chains, chain 3 on reg_clk, scan-data multicycle; router left 42 markers at x = 121 um; sign-off slack on this layout: setup +38.9 ps SS, hold +13.0 ps FF; structure and constrained pass, crossings fails on the second synchronizer stages"
+top-route-10,b9ee051,nbic_top,repair stage,-49.3,,3.1,0,0,,34063,"both synchronizer stages out of the chains, no signal on M1, partial blockage at x = 108 to 134 um: routed with 0 markers; structure, crossings, placement, grid and gatesim pass; flat timing -30.4 ps at SS on u_regs.fill_cycles_q to u_sequencer.tile_reset_q; tile of tile-route-4"
+top-route-16,ee5affa,nbic_top,detail route,-45.8,-84.1,-1.6,0,,4949.4,34551,"tile of tile-route-5; hold margin just under 0 ps; router left 42 markers at x = 136 to 138 um after three calls; figures are the flow's constraints"
+top-route-8,b9ee051+flow,nbic_top,global route,,,,48,,,,"pair slices fenced to their columns: overflow on 48 gcell edges at x = 94 um, fences removed"
+top-route-13,f6d9791,nbic_top,detail route,,,,0,41,,37835,"tile of tile-route-5; repair valuing slack higher before routing took 7,730 hold buffers; router left 41 markers at x = 136 to 138 um"
+top-route-15,ee5affa+flow,nbic_top,global route,-506.8,-1983.7,5.6,0,,4567.9,30862,"blockage at x = 104 to 150 um, 30%: setup -107 ps at SS on u_fft.sample at global route, detailed routing not started"
