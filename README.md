@@ -8,7 +8,7 @@ holds a latency-matched bypass per pair, a 32-point FFT that finds the tones and
 seeds the notches, the power sequencer and an AXI4-Lite register file. The kit
 is ASAP7 at 800 MHz, timed at SS 0.63 V 100 C with 5% OCV.
 
-![routed top: eight tiles on either side of the always-on spine](doc/images/nbic_top.png)
+![routed top of top-route-16: eight tiles on either side of the always-on spine](doc/images/nbic_top.png)
 
 The block is **not signed off**. The tile's whole sign-off run gives SIGNOFF
 PASS on its final layout (tile-route-5, `runs/signoff-tile-2.rst`, figures in
