@@ -96,10 +96,10 @@ Top, run top-route-16, where the router had left 42 markers::
    repair: 3 cells added or resized or moved, 0 removed
 
 The setup figure is the flow's constraints, which also time paths that no
-sign-off mode does. The stage then routes on from the router's wires and
-calls the router's own mender on what is left (``tools/hooks``). That run
-had not ended when this record was written, so the top has no final
-database yet, and its sign-off is open (``signoff/pending``).
+sign-off mode does. The stage then routed on from the router's wires and
+called the router's own mender on what was left (``tools/hooks``), which
+left 32 markers, and the stage stopped at extraction. The top has no final
+database from this round, and its sign-off is open (``signoff/pending``).
 
 Not checked: the repair stage has not yet routed a change on a layout that
 then passed sign-off; on the tile it had nothing to repair.

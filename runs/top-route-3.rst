@@ -38,9 +38,14 @@ blockage keeps the cells at x = 108 to 134 um to a quarter of the rows, and
 closed the route once (top-route-10). With the tile's new pins the cells
 that it pushes out pile up at its east edge, and a wider blockage cost
 107 ps of setup on the scanner's sample inputs. Two further routing calls
-left the count at 42. The repair stage now calls the router's own mender
-after routing; its run on top-route-16 had not ended at the close of this
-round.
+left the count at 42. The repair stage then routed on from those wires and
+called the router's own mender, which left 32::
+
+   finish_route: 32 markers remain
+   [ERROR RCX-0577] 32 faults of the layout; no parasitics are kept.
+
+The stage stops there, since the router's extraction refuses a layout with
+shorts, so the top has no final database from this round.
 
 Open: the top's route. The next step is to give the crossing more tracks
 rather than to move cells, for example by leaving out the spine's M6 straps

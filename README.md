@@ -24,7 +24,7 @@ from CI at commit 8105589.
 | hold slack at FF, all modes | 0 | +6.2 ps | +13.0 ps on top-route-7 | sign-off slack |
 | static IR drop at the workload | 0.3% tile, 2.1% top | 0.129% VDD, 0.132% VSS | 0.57% VDD_TILE, 0.61% VSS, 0.83% VDD on top-route-6, whose grid the top still has | sign-off ir |
 | DRC and LVS trace | none beyond a stock block's | clean | not run on a final layout | sign-off drc, lvs |
-| router markers | 0 | 0 | 42 (top-route-16) | flow |
+| router markers | 0 | 0 | 42 (top-route-16), 32 after the repair stage's mender | flow |
 | die area | 7,051 and 81,462 um2 | 7,050.9 um2 | 81,461.4 um2 | sign-off goals, floorplan |
 | flat timing, every mode | 0 | | setup -30.4 ps at SS, hold +3.3 ps at FF (top-route-10) | `make flat-timing` |
 | throughput | 1 sample per pair per cycle | 1.0 | 1.0 | bench `workload` |
@@ -53,7 +53,8 @@ integration notes.
 Open:
 
 - The top's route closes in the spine only on some placements
-  (`runs/top-route-3.rst`); with the final tile it leaves 42 markers.
+  (`runs/top-route-3.rst`); with the final tile it leaves 42 markers, and
+  32 after the repair stage's further routing.
 - Hence no whole sign-off run of the final top: drc, slack, record and the
   rest in `signoff/pending`, flat timing (-30.4 ps on a reg_clk to clk path
   on top-route-10) and the top's IR maps.
