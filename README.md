@@ -70,7 +70,7 @@ Open:
 - The whole design holds 240,143 cells against about 220,000. Hold buffers
   and setup repair at the top make most of the difference (`doc/plan.rst`,
   Cell count).
-- CI took 23 minutes at commit 8105589 on this machine.
+- CI took 23 minutes at commit 8105589 and 24 minutes at 3c91b6a on this machine (12 of 12 checks passed each time).
 
 ## Using it
 
