@@ -175,14 +175,18 @@ foreach inst [$block getInsts] {
 }
 
 # Where the register file's and the scanner's wires cross the pair slices
-# of column 1, at x = 115 to 122 um, the router left 42 markers with more
-# nets than tracks. Cells there are held to a lower density, so that their
-# pins leave tracks to the wires that pass. Global placement alone reads it.
-lassign $relief_x relief_left relief_right
-set relief [odb::dbBlockage_create $block [expr {round($relief_left * $dbu)}] $spine_lower \
-  [expr {round($relief_right * $dbu)}] $spine_upper]
-$relief setMaxDensity $relief_density
-$relief setSoft
+# of column 1 the router left 42 markers with more nets than tracks (at
+# x = 115 to 122 um without relief, at 136 to 138 um behind a single
+# partial blockage, whose cells piled up at its east edge). Cells there are
+# held to a lower density in steps, so that their pins leave tracks to the
+# wires that pass. Global placement alone reads these blockages.
+foreach relief $relief_blockages {
+  lassign $relief relief_left relief_right relief_density
+  set blockage [odb::dbBlockage_create $block [expr {round($relief_left * $dbu)}] $spine_lower \
+    [expr {round($relief_right * $dbu)}] $spine_upper]
+  $blockage setMaxDensity $relief_density
+  $blockage setSoft
+}
 
 # PORT BUFFERS
 # Each input is buffered at its pin and the buffer is fixed there, so that

@@ -86,8 +86,16 @@ set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # PLACEMENT
 # The top's own logic is held in the spine. Buffers that repair adds later
 # may also use the channels.
-set relief_x {108.0 134.0}       ;# um of the spine where the register file's and the scanner's wires cross the pair slices of column 1
-set relief_density 25            ;# percent of the rows there that cells may fill
+# Partial blockages, as {left right percent}: um of the spine where the
+# register file's and the scanner's wires cross the pair slices of column 1,
+# and the share of the rows there that cells may fill. The second step
+# keeps the cells that the first pushes out from piling up at its edge
+# (check_routability on the global route: 816 tracks over 115% of what
+# detailed routing fills, against 1,929 behind the first step alone).
+set relief_blockages {
+  {108.0 134.0 25}
+  {134.0 152.0 55}
+}
 set place_density 0.55              ;# evens out the spine, whose west half filled to 69% in 20 um bins at 0.62
 set buffer_inputs 0              ;# the floorplan buffers each input at its pin
 set port_buffer BUFx4_ASAP7_75t_R
