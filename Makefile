@@ -6,6 +6,9 @@ SHELL := /bin/bash
 # Thread counts are pinned so that every run repeats exactly.
 THREADS := 4
 SIGNOFF_JOBS ?= 4
+# Extra options of both levels' whole sign-off runs in make signoff, such as
+# --release and --record.
+SIGNOFF_ARGS ?=
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR := $(CURDIR)/flow
@@ -177,12 +180,12 @@ SIGNOFF_LOG_DIR := build/signoff_checks
 .PHONY: signoff-tile signoff-top
 # Only SIGNOFF PASS passes.
 signoff-tile: final-tile $(TILE_VIEWS)
-	set -o pipefail; signoff run signoff/nbic_tile.toml -j $(SIGNOFF_JOBS) | tee build/signoff_tile.log; \
+	set -o pipefail; signoff run signoff/nbic_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_tile.log; \
 	  status=$$?; git describe --always --dirty > build/signoff/nbic_tile/commit.txt; exit $$status
 	@grep -q '^SIGNOFF PASS' build/signoff_tile.log
 
 signoff-top: final-top $(TILE_VIEWS)
-	set -o pipefail; signoff run signoff/nbic_top.toml -j $(SIGNOFF_JOBS) | tee build/signoff_top.log; \
+	set -o pipefail; signoff run signoff/nbic_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_top.log; \
 	  status=$$?; git describe --always --dirty > build/signoff/nbic_top/commit.txt; exit $$status
 	@grep -q '^SIGNOFF PASS' build/signoff_top.log
 

@@ -195,27 +195,34 @@ scan-los-bad: $(FINAL_NETLIST_tile) $(XCHECK_FLAVOR_MODELS)
 
 # FLAT TIMING
 # The top and the tile's eight copies timed as one netlist, each mode and
-# corner in a session of its own. The routed netlists and SPEFs are taken
-# once they exist, and until then those written from the placed databases
-# with their estimated trees and estimated parasitics.
+# corner in a session of its own. Once the final databases exist, their
+# netlists are timed with the parasitics that sign-off extracts from them
+# (the hand-off's extraction, CORNER.spef for each corner); the router's own
+# extraction holds about 11% more capacitance (runs/eco-1.rst). Until then
+# the netlists and SPEFs written from the placed databases with their
+# estimated trees and estimated parasitics are taken.
 FLAT_DIR := $(SCAN_DIR)/flat
 FLAT_MODES := func bypass shift capture
 FLAT_CORNERS := SS FF
+FLAT_EXTRACTION := build/handoff/extraction
 
 final_stage = $(if $(filter nbic_top,$(1)),$(FINAL_STAGE_top),$(FINAL_STAGE_tile))
-level_final = $(and $(wildcard build/$(1)/$(call final_stage,$(1)).v),$(wildcard build/$(1)/$(call final_stage,$(1)).spef))
-level_timing_files = $(if $(call level_final,$(1)),build/$(1)/$(call final_stage,$(1)).v build/$(1)/$(call final_stage,$(1)).spef,\
+level_final = $(wildcard build/$(1)/$(call final_stage,$(1)).v)
+level_timing_files = $(if $(call level_final,$(1)),build/$(1)/$(call final_stage,$(1)).v $(FLAT_EXTRACTION)/$(1)/parasitics/CORNER.spef,\
+  $(SCAN_DIR)/$(1)_5_clock_estimate.v $(SCAN_DIR)/$(1)_5_clock_estimate.spef)
+level_timing_inputs = $(if $(call level_final,$(1)),build/$(1)/$(call final_stage,$(1)).v $(FLAT_EXTRACTION)/$(1)/report.json,\
   $(SCAN_DIR)/$(1)_5_clock_estimate.v $(SCAN_DIR)/$(1)_5_clock_estimate.spef)
 FLAT_TILE := $(call level_timing_files,nbic_tile)
 FLAT_TOP := $(call level_timing_files,nbic_top)
+FLAT_INPUTS := $(call level_timing_inputs,nbic_tile) $(call level_timing_inputs,nbic_top)
 
 # $(1) session name, $(2) corner, $(3) mode, $(4) top SPEF, $(5) more SDC files
 flat_session = env CORNER=$(2) NBIC_MODE=$(3) SDC=$(TOP_SDC) \
-  TILE_NETLIST=$(word 1,$(FLAT_TILE)) TILE_SPEF=$(word 2,$(FLAT_TILE)) \
-  TOP_NETLIST=$(word 1,$(FLAT_TOP)) TOP_SPEF=$(4) $(if $(5),EXTRA_SDC='$(5)') \
+  TILE_NETLIST=$(word 1,$(FLAT_TILE)) TILE_SPEF=$(subst CORNER,$(2),$(word 2,$(FLAT_TILE))) \
+  TOP_NETLIST=$(word 1,$(FLAT_TOP)) TOP_SPEF=$(subst CORNER,$(2),$(4)) $(if $(5),EXTRA_SDC='$(5)') \
   REPORT=$(FLAT_DIR)/$(1).rpt $(PNR_RUN) flow/flat_timing.tcl > $(FLAT_DIR)/$(1).log 2>&1
 
-flat-timing: $(FLAT_TILE) $(FLAT_TOP)
+flat-timing: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/summary.txt
 	@echo "tile: $(FLAT_TILE)" | tee $(FLAT_DIR)/sources.txt
@@ -238,7 +245,7 @@ flat-timing: $(FLAT_TILE) $(FLAT_TOP)
 # The functional mode at SS with the clock cut to 600 ps and a top SPEF
 # that holds the clock net alone. The check must fail on both the slack and
 # the missing parasitics, so this target fails.
-flat-timing-bad: $(FLAT_TILE) $(FLAT_TOP)
+flat-timing-bad: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)
 	@if $(call flat_session,bad_SS_func,SS,func,tests/cases/flat_clock_net_only.spef,tests/cases/flat_cut_period.sdc); then \
 	  echo "flat timing passed the bad case"; \
