@@ -3,6 +3,10 @@ set output $::env(ECO_OUTPUT)
 set tree_built 1
 source $::env(FLOW_DIR)/common/load_corners.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+
+# Sign-off holds test_mode constant in every mode, so no path from it is
+# timed at speed there; the flow's constraints leave it free.
+set_false_path -setup -from [get_ports test_mode]
 set report_file $::env(BUILD_DIR)/reports/${output}_repairs.rpt
 file mkdir $::env(BUILD_DIR)/reports
 

@@ -2,6 +2,11 @@ set input 6_grid
 source $::env(FLOW_DIR)/common/load_corners.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 
+# Sign-off holds test_mode constant in every mode, so no path from it is
+# timed at speed there. The flow's constraints leave it free, and setup
+# repair would otherwise spend itself on those paths.
+set_false_path -setup -from [get_ports test_mode]
+
 # CLOCK TREE
 # clk enters at the west end of the spine and runs along it to the top's
 # registers and the eight tile clock pins. Each tile's view gives the

@@ -3,6 +3,11 @@ set tree_built 1
 source $::env(FLOW_DIR)/common/load_corners.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 
+# Sign-off holds test_mode constant in every mode, so no path from it is
+# timed at speed there. The flow's constraints leave it free, and setup
+# repair would otherwise spend itself on those paths.
+set_false_path -setup -from [get_ports test_mode]
+
 # GLOBAL ROUTE
 # Signals and clocks stay at M7 and below, M8 and M9 carry the supplies.
 # A route that ends with overflow stops the stage here.
