@@ -32,32 +32,33 @@ Cell count
 Synthesis gives 23,293 tile cells and 21,740 of the top's own. Placement,
 the clock tree and repair then add cells of their own. The table counts the
 final databases by the step that placed each cell (``make cell-growth``,
-tile-route-5 and top-route-16 in ``runs/runs.csv``; the top's layout is routed but
-not yet signed off), taps apart.
+tile-route-5 and top-route-18 in ``runs/runs.csv``), taps apart.
 
 ==================  ===========  ===========
 kind                tile         top
 ==================  ===========  ===========
 from synthesis      23,143       21,668
 port buffers        178          267
-clock tree          409          391
-hold buffers        882          4,640
-repeaters           2            1,437
-timing repair       1,085        6,148
-placed cells        25,699       34,551
+clock tree          409          438
+hold buffers        882          2,845
+repeaters           2            1,295
+timing repair       1,085        6,223
+placed cells        25,699       32,736
 taps                1,088        1,531
 ==================  ===========  ===========
 
 Most hold buffers guard short paths that the clock tree's skew leaves, in
 the tile the scan paths from one flop's QN to the next one's SI, and at the
-top the seed and configuration registers of the pair slices, which take
-data from the register file on ``reg_clk`` and are clocked on ``clk``
-behind the seed clock gates, later than the mean arrival to which
-``reg_clk`` is delayed. ``runs/eco-1.rst`` gives the counts before and
-after the hold margins were set from the gap to sign-off.
+top the tile input pins, which are clocked earlier than the spine's
+registers by the tile's own insertion delay, and the seed registers of the
+pair slices behind their clock gates and the scanner's accumulators. With a
+tree whose east end lay 80 to 110 ps late (top-route-17) the top took 4,509
+hold buffers, most of them on the seed registers and the pair inputs; the
+balanced tree of top-route-18 takes 2,845 (``runs/top-route-4.rst``). ``runs/eco-1.rst`` gives the counts
+before and after the hold margins were set from the gap to sign-off.
 
-The whole design holds 8 x 25,699 tile cells and 34,551 of the top's own,
-240,143 in all, against the 220,000 that the architecture plans.
+The whole design holds 8 x 25,699 tile cells and 32,736 of the top's own,
+238,328 in all, against the 220,000 that the architecture plans.
 
 Timing modes are ``func``, ``bypass`` (top only, tiles off and clamped),
 ``shift`` (scan shift at 100 MHz) and ``capture`` (at-speed capture, launch off
@@ -743,6 +744,14 @@ The exceptions in the constraints are:
 * Case analysis holds ``test_mode`` and the scan enables per mode, and in
   ``bypass`` the sequencer's clamp and select registers, which stay set while
   the tiles are off.
+* The flow's own constraints (no mode named) leave ``test_mode`` and the
+  scan enables free, so that the shift paths get hold repair. The top's tree
+  and global-route stages and the repair stage of both levels leave paths
+  from ``test_mode`` out of setup repair, since every sign-off mode holds it
+  constant by case analysis and none of those paths is timed at speed
+  there; sign-off's slack check, with the modes' own constraints, is what
+  shows the rest met. This is no exception in the constraints that sign-off
+  reads (``runs/top-route-4.rst``).
 
 RTL freeze
 ----------
