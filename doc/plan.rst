@@ -619,20 +619,23 @@ leaves out and the sign-off run counts. Each bump goes to sign-off as feed
 points along its own net's M9 lines under the pad.
 
 The routed levels draw less than the estimate. The tile's final sign-off
-run (tile-route-5) measures 7.31 mW a tile at the workload. The top's last
-sign-off IR run (top-route-6, whose grid the top still has) measured the
-top's own cells at 10.2 mW, 67.9 mW in all, and gives:
+run (tile-route-5) measures 7.31 mW a tile at the workload, and the top's
+(top-route-18, ``runs/signoff-top-2.rst``) 68.76 mW in all, with each tile
+counted at its own figure. That run gives:
 
-==========  ======================
-rail        drop at the workload
-==========  ======================
-VDD_TILE    3.57 mV (0.57%)
-VSS         3.85 mV (0.61%)
-VDD         5.21 mV (0.83%)
-==========  ======================
+==========  ======================  ==================================
+rail        drop at the workload    worst point
+==========  ======================  ==================================
+VDD_TILE    3.61 mV (0.57%)         inside tile 0
+VSS         8.19 mV (1.30%)         ``clk`` tree buffer, north channel
+VDD         8.84 mV (1.40%)         ``clk`` tree buffer, north channel
+==========  ======================  ==================================
 
-The worst ``VDD`` and ``VSS`` points lie among the hold buffers of the
-channel along the north edge. While the edge channels were fed by the M5
+The worst ``VDD`` and ``VSS`` points lie at a ``clk`` tree buffer at
+(284.9, 199.5) um, in the channel along the north edge beside the channel
+between columns 2 and 3. An earlier layout (top-route-6) measured
+0.83% on ``VDD`` and 0.61% on ``VSS`` with its worst points among hold
+buffers of the same channel. While the edge channels were fed by the M5
 straps of the channels alone, the root buffer of the ``clk`` tree in the
 south channel saw 7.07% on ``VDD``, so the meshes and M7 now cover the edge
 channels too.
@@ -644,8 +647,8 @@ sign-off run and the commit that made it. The tile's own grid drops
 0.81 mV (0.129%) on ``VDD`` and 0.83 mV (0.132%) on ``VSS`` in its final
 sign-off run (tile-route-5), within its share of 0.3%. With M5 straps at
 5.4 um it dropped 1.91 mV (0.304%) at a clock leaf buffer, so the tile's M5
-straps stand at 2.7 um. The top's maps are drawn from its whole sign-off
-run, which is still open.
+straps stand at 2.7 um. The top's three maps come from its whole sign-off
+run on top-route-18.
 
 .. figure:: images/ir_nbic_tile_VDD.png
    :width: 70%
@@ -656,6 +659,21 @@ run, which is still open.
    :width: 70%
 
    Drop on the tile's ``VSS``.
+
+.. figure:: images/ir_nbic_top_VDD_TILE.png
+   :width: 90%
+
+   Drop on the top's ``VDD_TILE``, over the tiles' supply pins.
+
+.. figure:: images/ir_nbic_top_VDD.png
+   :width: 90%
+
+   Drop on the top's always-on ``VDD``, in the spine and the edge channels.
+
+.. figure:: images/ir_nbic_top_VSS.png
+   :width: 90%
+
+   Drop on the top's ``VSS``.
 
 Tile port budgets
 -----------------
