@@ -62,15 +62,17 @@ acceptance: $(ACCEPTANCE_STATE) $(ACCEPTANCE_FLAVOR_MODELS)
 
 # ROUTED DELAYS AT SS
 # Cell and wire delays of both levels from their own parasitics, written for
-# the flat hierarchy. The port budgets count from the mean clock arrival,
-# about 0.7 ns behind the clk pin, so a pair output can settle as late as
-# 1.32 ns after its launching edge at the pin, while the slowest pair input
-# must reach its pin by about 1.42 ns with the capture clock at its slow
-# delay. The bench samples and drives in between, 0.75 ns behind the falling
-# edge at the pin. The delays slow the simulator about fiftyfold, so this run
-# stands apart from acceptance and follows it.
+# the flat hierarchy. The port budgets count from the mean clock arrival at
+# SS, 0.59 ns behind the clk pin on top-route-18 (sign-off's clocks check;
+# 0.7 ns on the layouts before its balanced tree), so a pair output can
+# settle as late as about 1.22 ns after its launching edge at the pin, while
+# the slowest pair input must reach its pin by about 1.32 ns with the capture
+# clock at its slow delay. The bench samples and drives in between, 0.64 ns
+# behind the falling edge at the pin; at 0.75 ns the inputs of pair 7 missed
+# setup at u_pair7.sample_q[0] by 21 ps. The delays slow the simulator about
+# fiftyfold, so this run stands apart from acceptance and follows it.
 ACCEPTANCE_SDF := $(ACCEPTANCE_DIR)/final_SS.sdf
-ACCEPTANCE_LAG_NS := 0.75
+ACCEPTANCE_LAG_NS := 0.64
 
 $(ACCEPTANCE_SDF): $(FINAL_NETLIST_tile) $(FINAL_NETLIST_top) $(FINAL_NETLIST_tile:.v=.spef) \
   $(FINAL_NETLIST_top:.v=.spef) tests/acceptance_sdf.tcl $(TOP_SDC)
