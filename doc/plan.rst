@@ -29,7 +29,7 @@ parameter override. Pair p is served by ``u_tile<p>``.
 Cell count
 ~~~~~~~~~~
 
-Synthesis gives 23,293 tile cells and 21,740 of the top's own. Placement,
+Synthesis gives 23,293 tile cells and 21,680 of the top's own. Placement,
 the clock tree and repair then add cells of their own. The table counts the
 final databases by the step that placed each cell (``make cell-growth``,
 tile-route-5 and top-route-18 in ``runs/runs.csv``), taps apart.
