@@ -10,14 +10,18 @@ is ASAP7 at 800 MHz, timed at SS 0.63 V 100 C with 5% OCV.
 
 ![routed top of top-route-18: eight tiles on either side of the always-on spine](doc/images/nbic_top.png)
 
-Both levels are signed off. The tile's whole sign-off run gives SIGNOFF
-PASS on its final layout (tile-route-5, `runs/signoff-tile-2.rst`, figures
-in `runs/signoff.csv` from commit 8105589), and so does the top's
-(top-route-18, `runs/signoff-top-2.rst`, figures recorded from commit
-bdaea90, whose tile is the same layout). The tile's release run
-(`--release`, through `make signoff-tile` on a clean checkout of bdaea90)
-also gives SIGNOFF PASS; the top's release run is recorded in
-`runs/release-1.rst`. `signoff/pending` is empty. Figures below name their
+Both levels are signed off, and this is release 1.0. One `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout gave SIGNOFF PASS on both
+levels under the release bars and passed all ten of its checks
+(`runs/release-1.rst`): the tile's release run at commit bdaea90, and,
+after the checkout was brought to commit 974f411 (which adds only the top's
+recorded figures and documents), the top's from synthesis to its release
+run and the project's own checks. The figures
+below are those of the recorded whole runs, which each release run compared
+with its own: the tile's (tile-route-5, `runs/signoff-tile-2.rst`, recorded
+from commit 8105589, the same layout) and the top's (top-route-18,
+`runs/signoff-top-2.rst`, recorded from commit bdaea90), in
+`runs/signoff.csv`. `signoff/pending` is empty. Other figures name their
 run; runs are listed in `runs/runs.csv`.
 
 | target | limit | tile | top | run |
@@ -59,8 +63,6 @@ the integration notes (`doc/integration.rst`).
 
 Open:
 
-- Release 1.0: see `runs/release-1.rst` for the top's release run and what
-  it gave.
 - At a release, sign-off counts only the main bench, not the tile bench
   (`[[extra_bench]]`), and four tile mutants that only the tile bench
   catches survive there: 17 and 23 (the notch tracker's step size,
@@ -79,7 +81,7 @@ Open:
   (2,845 at the top, most of them before the tile input pins) and setup
   repair at the top make most of the difference (`doc/plan.rst`, Cell
   count).
-- CI took 23 minutes at commit 8105589 and 24 minutes at 3c91b6a on this machine (12 of 12 checks passed each time).
+- CI took 24 minutes at commit 02fa9bc on this machine beside two sign-off runs (12 of 12 checks passed), and 23 minutes at 8105589.
 
 ## Using it
 
