@@ -27,3 +27,4 @@ top-route-13,f6d9791,nbic_top,detail route,,,,0,41,,37835,"tile of tile-route-5;
 top-route-15,ee5affa+flow,nbic_top,global route,-506.8,-1983.7,5.6,0,,4567.9,30862,"blockage at x = 104 to 150 um, 30%: setup -107 ps at SS on u_fft.sample at global route, detailed routing not started"
 top-route-17,409b80b,nbic_top,repair stage,2.1,,4.5,0,0,4947.9,34481,"tile of tile-route-5; relief in two steps (25% at 108-134 um, 55% at 134-152 um); no router marker; figures are sign-off's slack (--only run); its clocks check failed, 65 of 304 port registers over 62.5 ps from the mean; 4,509 hold buffers"
 top-route-18,bdaea90,nbic_top,repair stage,25.7,,5.3,0,0,4794.8,32736,"tree skew limit 65 ps and test_mode left out of setup repair; no router marker; figures are sign-off's slack, clocks pass; 2,845 hold buffers; flat timing +14.6 ps setup at SS, +5.3 ps hold at FF"
+acceptance-1,c8536f9,both,final netlists,,,,,,,,"power-cycle acceptance of top-route-18 and tile-route-5: passes at zero delay and with routed delays at SS (4,393 s); every notch reacquired within 7,680 cycles; negative case fails"

@@ -38,7 +38,7 @@ run; runs are listed in `runs/runs.csv`.
 | throughput | 1 sample per pair per cycle | 1.0 | 1.0 | bench `workload` |
 | sample latency, ports included | 18 cycles | 14 at its ports | 16 | bench `workload` |
 | slicer error to updated coefficient | 8 cycles | 4 at its ports | 6 | tile bench `latency` |
-| notch reacquisition, 20 dB | 20,000 cycles | worst tone -51.7 dB at 20,000 | every notch within 7,680 cycles after a power cycle | bench `converge_d31`, `make acceptance` on top-route-18 |
+| notch reacquisition, 20 dB | 20,000 cycles | worst tone -51.7 dB at 20,000 | every notch within 7,680 cycles after a power cycle, at zero delay and with routed delays at SS | bench `converge_d31`, `make acceptance acceptance-sdf` on top-route-18, `runs/acceptance-1.rst` |
 | cells | 220,000 in all | 25,699 placed, 23,293 synthesized | 32,736 placed, 21,680 synthesized; 238,328 in all | tile-route-5, top-route-18, `make cell-growth` |
 | tile utilization | 57% | 59.0% after routing | | tile-route-5 |
 | SLVT share | 35% | 10.0% | 4.0% | `make check-slvt` on the final layouts |
@@ -57,7 +57,8 @@ the scan-data exception with its assertion (`runs/scan-1.rst`), the cause of
 the V0.M1.AUX.3 markers (`runs/drc-1.rst`), the top's route and clock tree
 (`runs/top-route-4.rst`), the project's own checks on the final databases
 (scan shift with launch-off-shift capture, four-state reset check, flat
-timing, SLVT share, floorplan checks, power-cycle acceptance at zero delay),
+timing, SLVT share, floorplan checks, power-cycle acceptance at zero delay
+and with routed delays at SS, `runs/acceptance-1.rst`),
 hand-off views of both levels (`make handoff`), IR maps of both levels and
 the integration notes (`doc/integration.rst`).
 
@@ -74,9 +75,6 @@ Open:
   low, and the tile's output register forces its data to zero then; 21 is a
   reset value of the FFT's stage-2 line that only reaches the frame before
   frame 0, which is never accumulated.
-- The acceptance run with routed SDF at SS is not part of `make signoff`
-  (about 75 minutes); its result on top-route-18 is in
-  `runs/release-1.rst`.
 - The whole design holds 238,328 cells against about 220,000. Hold buffers
   (2,845 at the top, most of them before the tile input pins) and setup
   repair at the top make most of the difference (`doc/plan.rst`, Cell
