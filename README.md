@@ -79,7 +79,7 @@ Open:
   (2,845 at the top, most of them before the tile input pins) and setup
   repair at the top make most of the difference (`doc/plan.rst`, Cell
   count).
-- CI took 24 minutes at commit 02fa9bc on this machine beside two sign-off runs (12 of 12 checks passed), and 23 minutes at 8105589.
+- CI took 21 minutes at commit 3896e06 on this machine (12 of 12 checks passed), and 24 minutes at 02fa9bc beside two sign-off runs. Later commits change records and documents only.
 
 ## Using it
 
