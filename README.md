@@ -76,7 +76,7 @@ Open:
   reset value of the FFT's stage-2 line that only reaches the frame before
   frame 0, which is never accumulated.
 - The whole design holds 238,328 cells against about 220,000. Hold buffers
-  (2,845 at the top, most of them before the tile input pins) and setup
+  (2,845 at the top, over a third of them before the tile input pins) and setup
   repair at the top make most of the difference (`doc/plan.rst`, Cell
   count).
 - CI took 21 minutes at commit 3896e06 on this machine (12 of 12 checks passed), and 24 minutes at 02fa9bc beside two sign-off runs. Later commits change records and documents only.
