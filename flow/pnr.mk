@@ -87,7 +87,7 @@ build/nbic_tile/nbic_tile_FF.lib: build/nbic_tile/abstract_FF.stamp
 # together. The router's results depend on its thread count, so that count
 # is fixed for these stages alone.
 ROUTE_THREADS := 8
-ROUTE_INPUTS_tile := $(PNR_INPUTS_tile) flow/common/load_corners.tcl $(wildcard $(ROUTE_HOOKS))
+ROUTE_INPUTS_tile := $(PNR_INPUTS_tile) flow/common/load_corners.tcl flow/common/scan_reorder.tcl $(wildcard $(ROUTE_HOOKS))
 
 # $(1) stage, $(2) stage before, $(3) script
 define tile_route_stage

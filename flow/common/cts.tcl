@@ -14,6 +14,7 @@ if {$buffer_ports} {
 estimate_parasitics -placement
 set clock_tree_options {}
 set setup_repair_options {}
+set hold_repair_options {}
 stage_hook cts
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] {*}$clock_tree_options
 
@@ -23,11 +24,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# SCAN ORDER
+# The chains are ordered again along the tree's leaves, so that shift paths
+# need fewer hold cells (flow/common/scan_reorder.tcl).
+source $::env(FLOW_DIR)/common/scan_reorder.tcl
+::scan_reorder::run $block $scan_not_last
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin {*}$setup_repair_options
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # LEGALIZE
 detailed_placement

@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/common/report.tcl
 # routing is spent on it.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set setup_repair_options {}
+set hold_repair_options {}
 stage_hook global_route
 global_route -verbose -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt
 
@@ -16,7 +17,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin {*}$setup_repair_options
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -verbose -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repaired.rpt
