@@ -189,7 +189,7 @@ PNR_SIGNOFF_TARGETS := timing-tile timing-top pictures check-floorplan-tile chec
 # threads. The stages read the two-corner loader and their own hooks from
 # tools/hooks/top, which the earlier stages leave alone.
 TOP_HOOK_DIR := $(PNR_HOOK_DIR)/top
-TOP_INPUTS := flow/top/settings.tcl flow/common/load_corners.tcl $(wildcard $(TOP_HOOK_DIR)/*.tcl) \
+TOP_INPUTS := flow/top/settings.tcl flow/common/load_corners.tcl flow/common/scan_reorder.tcl flow/top/tile_clock.tcl $(wildcard $(TOP_HOOK_DIR)/*.tcl) \
   $(PNR_INPUTS_top)
 
 

@@ -9,11 +9,12 @@ set_false_path -setup -from [get_ports test_mode]
 
 # CLOCK TREE
 # clk enters at the west end of the spine and runs along it to the top's
-# registers and the eight tile clock pins. Each tile's view gives the
-# insertion delay of its own tree (max_clock_tree_path on clk), which the
-# builder takes off, so that the tile pins are clocked that much earlier.
-# reg_clk gets its own small tree at the west end, and the builder holds
-# the two trees together where registers of both clocks meet.
+# registers. The eight tile clock pins are hung on that tree once it is
+# built (flow/top/tile_clock.tcl). reg_clk gets its own small tree at the
+# west end, and the builder holds the two trees together where registers of
+# both clocks meet.
+source $::env(FLOW_DIR)/top/tile_clock.tcl
+::tile_clock::detach $block $tile_master
 estimate_parasitics -placement
 set clock_tree_options {}
 set setup_repair_options {}
@@ -25,11 +26,18 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# TILE CLOCK PINS
+# Each tile's registers come to the mean arrival of the top's registers.
+::tile_clock::attach $block $tile_clock_buffer $tile_clock_delay_cell $tile_clock_step \
+  [string map {CORNER SS} $::env(BLOCK_LIBS)]
+detailed_placement
+estimate_parasitics -placement
+
 # REGISTER CLOCK DELAY
-# The tile pins hold the registers of clk some 250 ps behind the tile pins,
-# while reg_clk reaches only the west end and comes out far earlier, so
-# every crossing would need hold cells. Buffers at the root of reg_clk
-# delay it to the mean arrival of clk at the slow corner.
+# The registers of clk are clocked behind the delay that the tile trunk
+# needs at their root, while reg_clk reaches only the west end and comes
+# out far earlier, so every crossing would need hold cells. Buffers at the
+# root of reg_clk delay it to the mean arrival of clk at the slow corner.
 set reg_clk_net [get_nets -of_objects [get_ports reg_clk]]
 set pin_box [[[$block findBTerm reg_clk] getBPins] getBBox]
 set location [list [expr {[$pin_box xMax] / double([$block getDbUnitsPerMicron]) + 1.0}] \
@@ -48,6 +56,12 @@ puts [format "reg_clk delayed by %d stages: mean arrival %.1f ps against %.1f ps
 # at the registers that the tree now gives.
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# SCAN ORDER
+# The always-on chains are ordered again along the tree's leaves, so that
+# shift paths need fewer hold cells (flow/common/scan_reorder.tcl).
+source $::env(FLOW_DIR)/common/scan_reorder.tcl
+::scan_reorder::run $block $scan_not_last
 
 # REPAIR
 # Setup at the slow corner, hold at both.

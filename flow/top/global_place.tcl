@@ -1,7 +1,12 @@
 set input 1_floorplan
 source $::env(FLOW_DIR)/common/load.tcl
 
-global_placement -timing_driven -density $place_density
+# Timing-driven placement would also buffer and size the netlist on its
+# rough placement: 6,223 cells at the top in release 1.0, mostly on nets
+# that placement then shortened. The repairs after placement buffer only
+# what the placed design needs (2,138 cells on the same netlist, with setup
+# at global route +68 ps against +23 ps).
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # The partial blockage where the wires cross column 1 guides global
 # placement alone. Legalization does not read it, and a DEF cannot hold a

@@ -124,6 +124,9 @@ set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set reg_clk_delay_cell BUFx4_ASAP7_75t_R
 set reg_clk_step 20              ;# ps that one delay stage adds at the slow corner
+set tile_clock_buffer BUFx12_ASAP7_75t_R   ;# beside each tile clock pin (flow/top/tile_clock.tcl)
+set tile_clock_delay_cell BUFx2_ASAP7_75t_R ;# delay stages before a tile clock pin
+set tile_clock_step 45.0          ;# um between the buffers of the tile clock trunk
 set setup_margin 10              ;# ps kept at the slow corner for what routing may take
 set hold_margin -0.001           ;# ps; at zero or above, repair also pads every endpoint that meets hold narrowly (3,363 buffers for 32 endpoints at global route)
 set route_slack_floor -20        ;# ps of setup at global route below which detailed routing does not start
