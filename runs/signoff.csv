@@ -5,18 +5,18 @@ nbic_tile,bench_pair_samples_per_cycle,1
 nbic_tile,bench_sample_latency_cycles,16
 nbic_tile,bench_workload_window_end_ns,7649
 nbic_tile,bench_workload_window_start_ns,2649
-nbic_tile,cell_area_um2,4126.11
+nbic_tile,cell_area_um2,4038.72
 nbic_tile,core_area_um2,7050.89
 nbic_tile,die_area_um2,7050.89
 nbic_tile,excepted_endpoints,0
 nbic_tile,exceptions,5
-nbic_tile,hold_slack_ns,0.006189
+nbic_tile,hold_slack_ns,0.004936
 nbic_tile,period_ns,1.25
-nbic_tile,power_mw,7.30857
-nbic_tile,setup_slack_ns,0.054759
+nbic_tile,power_mw,7.18892
+nbic_tile,setup_slack_ns,0.050772
 nbic_tile,synth_cells,23293
 nbic_tile,timed_endpoints,30277
-nbic_tile,wire_length_um,140910
+nbic_tile,wire_length_um,148210
 nbic_top,bench_converge_d0_worst_residual_db,-53.2
 nbic_top,bench_converge_d31_worst_residual_db,-51.7
 nbic_top,bench_pair_samples_per_cycle,1
