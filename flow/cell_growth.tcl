@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set kinds {
   taps           {}
   port_buffers   {input_* output_* input[0-9]* output[0-9]*}
-  clock_tree     {clkbuf_* clkload* cts_* reg_clk_delay*}
+  clock_tree     {clkbuf_* clkload* cts_* reg_clk_delay* tile_clk_trunk* tree_clk_delay* u_tile*_clk_buf* u_tile*_clk_delay*}
   hold_buffers   {hold[0-9]*}
   repeaters      {split[0-9]* wire[0-9]* max_length[0-9]* load_slew[0-9]* max_cap[0-9]* fanout[0-9]*}
   timing_repair  {rebuffer[0-9]* gate_clone[0-9]* clone[0-9]* sizeup*}

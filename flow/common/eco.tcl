@@ -61,6 +61,48 @@ if {[worst_slack fast min] < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
+# OUTPUT PORTS
+# Sign-off asks for a buffer or a pad between logic and every port; it takes
+# registers, buffers and inverters as such. An output that other logic
+# drives directly gets a buffer beside its pin, in its driver's cell group. (In release 1.0 a hold buffer stood before the top's
+# tile_rail_en by chance; in release 1.1 an OR gate drove it.)
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set master [$driver getMaster]
+  if {[$master isBlock] || [string match BUF* [$master getName]] || [string match INV* [$master getName]] ||
+      [$master isSequential]} {
+    continue
+  }
+  if {![info exists port_buffer]} {
+    error "eco: output [$bterm getName] has no buffer, and the settings name no port_buffer"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, 1.0), [[$block getDieArea] xMax] / double($dbu) - 1.0)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, 1.0), [[$block getDieArea] yMax] / double($dbu) - 1.0)}]
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
+    -buffer_name output_[$bterm getName] -net_name output_[$bterm getName]]
+  if {[catch {$buffer getName} name]} {
+    set name [get_name $buffer]
+  }
+  if {[$driver getGroup] ne "NULL"} {
+    [$driver getGroup] addInst [$block findInst $name]
+  }
+  puts "output port [$bterm getName]: buffer $name after [$driver getName] ([$master getName])"
+}
+
 # LEGALIZE
 # Cells that repair left alone are locked, so only new and resized cells
 # move.
