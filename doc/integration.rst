@@ -245,7 +245,11 @@ Scan test
 
 The lengths below are those of the stitch records, and the scan shift
 simulation of the final netlists (``make scan-tile scan-top``) measures the
-same lengths and polarities.
+same lengths and polarities. The clock tree stage of both levels orders
+each chain again along the tree's leaves, keeping its flops, its ends and
+its length (``flow/common/scan_reorder.tcl``), so the order of the flops
+within a chain is that of the final netlists, from which patterns are to be
+generated.
 
 =====================================  ===========  =====  ========
 chains                                 clock        flops  inverted

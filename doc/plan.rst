@@ -31,34 +31,44 @@ Cell count
 
 Synthesis gives 23,293 tile cells and 21,680 of the top's own. Placement,
 the clock tree and repair then add cells of their own. The table counts the
-final databases by the step that placed each cell (``make cell-growth``,
-tile-route-5 and top-route-18 in ``runs/runs.csv``), taps apart.
+final databases by the step that placed each cell (``make cell-growth``),
+taps apart: release 1.0 (tile-route-5 and top-route-18 in
+``runs/runs.csv``) and release 1.1 (tile-route-6 and top-route-19).
 
-==================  ===========  ===========
-kind                tile         top
-==================  ===========  ===========
-from synthesis      23,143       21,668
-port buffers        178          267
-clock tree          409          438
-hold buffers        882          2,845
-repeaters           2            1,295
-timing repair       1,085        6,223
-placed cells        25,699       32,736
-taps                1,088        1,531
-==================  ===========  ===========
+==================  ===========  ===========  ===========  ===========
+kind                tile 1.0     tile 1.1     top 1.0      top 1.1
+==================  ===========  ===========  ===========  ===========
+from synthesis      23,143       23,258       21,668       21,668
+port buffers        178          178          267          268
+clock tree          409          280          438          343
+hold buffers        882          127          2,845        260
+repeaters           2            319          1,295        3,904
+timing repair       1,085        177          6,223        2,138
+placed cells        25,699       24,339       32,736       28,581
+taps                1,088        1,088        1,531        1,531
+==================  ===========  ===========  ===========  ===========
 
-Most hold buffers guard short paths that the clock tree's skew leaves, in
-the tile the scan paths from one flop's QN to the next one's SI, and at the
-top the tile input pins, which are clocked earlier than the spine's
-registers by the tile's own insertion delay, and the seed registers of the
-pair slices behind their clock gates and the scanner's accumulators. With a
-tree whose east end lay 80 to 110 ps late (top-route-17) the top took 4,509
-hold buffers, most of them on the seed registers and the pair inputs; the
-balanced tree of top-route-18 takes 2,845 (``runs/top-route-4.rst``). ``runs/eco-1.rst`` gives the counts
-before and after the hold margins were set from the gap to sign-off.
+In release 1.0 most hold buffers guarded short paths that the clock tree's
+skew left: in the tile the scan paths between registers of different
+leaves, above all those of the gradient delay line, whose 64 rows each have
+a clock gate, and at the top the tile inputs and the registers that a tree
+spread over 300 ps put early or late. Release 1.1 orders the scan chains
+along the tree's leaves once it is built (``runs/recovery-1.rst``), pads
+only the endpoints that miss the hold margin, and builds the top's tree
+for its registers alone, with the tile clock pins on a trunk of their own
+that brings each tile's registers to the registers' mean arrival
+(``runs/recovery-2.rst``, ``runs/recovery-4.rst``). Timing-driven global
+placement no longer buffers the netlist on its rough placement, which had
+placed the 1,085 and 6,223 timing-repair cells of release 1.0; the repairs
+after placement add what the placed design needs
+(``runs/recovery-3.rst``). ``runs/eco-1.rst`` gives the hold margins,
+which are unchanged.
 
-The whole design holds 8 x 25,699 tile cells and 32,736 of the top's own,
-238,328 in all, against the 220,000 that the architecture plans.
+The whole design holds 8 x 24,339 tile cells and 28,581 of the top's own,
+223,293 in all (release 1.0: 238,328), against the 220,000 that the
+architecture plans. Of the top's remaining repair cells, 2,463 stand in the
+edge channels, because repair cells join no cell group and legalizing keeps
+them out of the spine (``runs/recovery-3.rst``).
 
 Timing modes are ``func``, ``bypass`` (top only, tiles off and clamped),
 ``shift`` (scan shift at 100 MHz) and ``capture`` (at-speed capture, launch off
@@ -525,11 +535,14 @@ Floorplan
 Clock, scan and power
 ---------------------
 
-* ``clk`` enters at the west end on the spine's centre line. The top builds a
-  trunk along the spine to its registers and the eight tile clock pins, and
-  balances the tile pins earlier by the insertion delay that the tile's timing
-  views give. ``reg_clk`` gets a small tree at the west end, balanced to
-  ``clk`` at the crossing registers.
+* ``clk`` enters at the west end on the spine's centre line. The top builds
+  its tree for its own registers, and the eight tile clock pins take a trunk
+  of their own along the spine's centre line, with a buffer beside each pin
+  and delay buffers that bring each tile's registers (the pin plus the
+  insertion delay that the tile's slow view gives) to the registers' mean
+  arrival; the register tree is delayed at its root where the trunk needs
+  it (``flow/top/tile_clock.tcl``, ``runs/recovery-2.rst``). ``reg_clk``
+  gets a small tree at the west end, delayed to ``clk``'s mean arrival.
 * ``scan_en_aon`` and ``scan_en_tile`` each pass a non-scan pipeline register
   on ``clk`` (one for the top and one beside each tile) and then a buffer tree,
   so that launch-off-shift capture meets 1.25 ns (At-speed Testing of SOC
@@ -618,25 +631,30 @@ about 0.4% for the vias, M7 and the spine's M6 and M5, which the model
 leaves out and the sign-off run counts. Each bump goes to sign-off as feed
 points along its own net's M9 lines under the pad.
 
-The routed levels draw less than the estimate. The tile's final sign-off
-run (tile-route-5) measures 7.31 mW a tile at the workload, and the top's
-(top-route-18, ``runs/signoff-top-2.rst``) 68.76 mW in all, with each tile
-counted at its own figure. That run gives:
+The routed levels draw less than the estimate. In release 1.1 the tile's
+final sign-off run (tile-route-6, ``runs/signoff-tile-3.rst``) measures
+7.19 mW a tile at the workload (7.31 mW in release 1.0), and the top's
+(top-route-19, ``runs/signoff-top-3.rst``) 67.40 mW in all, with each tile
+counted at its own figure (68.76 mW in release 1.0). That run gives:
 
-==========  ======================  ==================================
-rail        drop at the workload    worst point
-==========  ======================  ==================================
-VDD_TILE    3.61 mV (0.57%)         inside tile 0
-VSS         8.19 mV (1.30%)         ``clk`` tree buffer, north channel
-VDD         8.84 mV (1.40%)         ``clk`` tree buffer, north channel
-==========  ======================  ==================================
+==========  ======================  ==============================================  ================
+rail        drop at the workload    worst point                                     release 1.0
+==========  ======================  ==============================================  ================
+VDD_TILE    3.55 mV (0.56%)         inside tile 0                                   3.61 mV (0.57%)
+VSS         4.02 mV (0.64%)         ``clk`` leaf buffer in the spine                8.19 mV (1.30%)
+VDD         6.54 mV (1.04%)         west end of the spine, beside the clock roots   8.84 mV (1.40%)
+==========  ======================  ==============================================  ================
 
-The worst ``VDD`` and ``VSS`` points lie at a ``clk`` tree buffer at
-(284.9, 199.5) um, in the channel along the north edge beside the channel
-between columns 2 and 3. An earlier layout (top-route-6) measured
-0.83% on ``VDD`` and 0.61% on ``VSS`` with its worst points among hold
-buffers of the same channel. While the edge channels were fed by the M5
-straps of the channels alone, the root buffer of the ``clk`` tree in the
+The worst ``VDD`` point lies at (1.0, 94.8) um, at the west end of the
+spine, among the root of ``reg_clk``'s tree and the input buffers of the
+register port, beside the delay stages at the root of ``clk``'s register
+tree; the worst ``VSS`` point at a ``clk`` leaf buffer at (199.3, 113.4) um
+in the spine. In release 1.0 both lay at a ``clk`` tree buffer at
+(284.9, 199.5) um in the channel along the north edge, where that tree's
+builder had put many of its buffers. An earlier layout (top-route-6)
+measured 0.83% on ``VDD`` and 0.61% on ``VSS`` with its worst points among
+hold buffers of the same channel. While the edge channels were fed by the
+M5 straps of the channels alone, the root buffer of the ``clk`` tree in the
 south channel saw 7.07% on ``VDD``, so the meshes and M7 now cover the edge
 channels too.
 
@@ -644,11 +662,11 @@ The maps below show the static drop of each supply net at the workload,
 drawn by ``make ir-maps`` from the voltage that sign-off's ir check gives
 every supply pin. Each bin shows its worst pin, and each title names the
 sign-off run and the commit that made it. The tile's own grid drops
-0.81 mV (0.129%) on ``VDD`` and 0.83 mV (0.132%) on ``VSS`` in its final
-sign-off run (tile-route-5), within its share of 0.3%. With M5 straps at
-5.4 um it dropped 1.91 mV (0.304%) at a clock leaf buffer, so the tile's M5
-straps stand at 2.7 um. The top's three maps come from its whole sign-off
-run on top-route-18.
+0.99 mV (0.158%) on ``VDD`` and 1.13 mV (0.180%) on ``VSS`` in its final
+sign-off run (tile-route-6; 0.129% and 0.132% in release 1.0), within its
+share of 0.3%. With M5 straps at 5.4 um it dropped 1.91 mV (0.304%) at a
+clock leaf buffer, so the tile's M5 straps stand at 2.7 um. The top's three
+maps come from its whole sign-off run on top-route-19.
 
 .. figure:: images/ir_nbic_tile_VDD.png
    :width: 70%

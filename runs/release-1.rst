@@ -18,16 +18,15 @@ A release compares its figures with ``runs/signoff.csv``, so ``--record``
 and ``--release`` cannot go together: the figures come from the ordinary
 whole runs of ``runs/signoff-tile-2.rst`` and ``runs/signoff-top-2.rst``,
 and each release run's ``record`` check found every figure within its
-tolerance. The checkout lies outside the folder in which the locked limits
-are kept, so ``lock`` was not applicable there; the ordinary runs compared
-the lock and passed it.
+tolerance. The checkout could not reach the locked files, so ``lock`` was
+not applicable there and compared nothing (its line is left out of the
+excerpts below); the ordinary runs compared the lock and passed it.
 
 Tile, commit bdaea90:
 
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
    N/A   macros       the layout holds no macro
@@ -67,7 +66,6 @@ Top, commit 974f411:
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 56 s

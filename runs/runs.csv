@@ -28,3 +28,14 @@ top-route-15,ee5affa+flow,nbic_top,global route,-506.8,-1983.7,5.6,0,,4567.9,308
 top-route-17,409b80b,nbic_top,repair stage,2.1,,4.5,0,0,4947.9,34481,"tile of tile-route-5; relief in two steps (25% at 108-134 um, 55% at 134-152 um); no router marker; figures are sign-off's slack (--only run); its clocks check failed, 65 of 304 port registers over 62.5 ps from the mean; 4,509 hold buffers"
 top-route-18,bdaea90,nbic_top,repair stage,25.7,,5.3,0,0,4794.8,32736,"tree skew limit 65 ps and test_mode left out of setup repair; no router marker; figures are sign-off's slack, clocks pass; 2,845 hold buffers; flat timing +14.6 ps setup at SS, +5.3 ps hold at FF"
 acceptance-1,c8536f9,both,final netlists,,,,,,,,"power-cycle acceptance of top-route-18 and tile-route-5: passes at zero delay and with routed delays at SS (4,393 s); every notch reacquired within 7,680 cycles; negative case fails"
+tile-trial-a,e894a55+flow,nbic_tile,global route,32.7,0,8.5,0,,4118.8,25165,"scan chains ordered along the clock tree's leaves, on tile-route-5's placement; 345 hold buffers (runs/recovery-1.rst)"
+tile-trial-b,e894a55+flow,nbic_tile,global route,32.8,0,6.2,0,,4100.6,24913,"as tile-trial-a, hold repair padding only endpoints that miss its margin; 93 hold buffers"
+tile-trial-c,e894a55+flow,nbic_tile,global route,28.2,0,6.9,0,,4145.2,25360,"no buffering inside global placement, chains by location; 1,153 hold buffers"
+tile-route-6,3e2e0ad,nbic_tile,repair stage,50.8,0,4.9,0,0,4038.7,24339,"chains along the tree, hold padding only where the margin is missed, no buffering inside global placement; figures are sign-off's (runs/signoff-tile-3.rst); 127 hold buffers; 7.19 mW"
+top-trial-a,e894a55+flow,nbic_top,global route,27.2,,1.4,0,,4729.0,32021,"tile of tile-route-5; the builder's tree, always-on chains along the tree; 2,145 hold buffers; 87 tracks over 115% (runs/recovery-2.rst)"
+top-trial-b,e894a55+flow,nbic_top,global route,73.3,,0.2,0,,4719.4,31887,"as top-trial-a, leaf clusters at most 30 um across; 1,942 hold buffers; 46 tracks over 115%"
+top-trial-c,e894a55+flow,nbic_top,global route,26.2,,8.1,0,,4673.6,31474,"as top-trial-a, a buffer beside each tile clock pin before the tree; 1,709 hold buffers; 80 tracks over 115%"
+top-trial-d,e894a55+flow,nbic_top,global route,14.1,,6.9,0,,4573.1,31011,"tile of tile-route-6, the builder's tree; 2,511 hold buffers; 88 tracks over 115%"
+top-trial-e,e894a55+flow,nbic_top,global route,23.3,,5.8,0,,4400.4,28907,"tile clock pins on a trunk of their own; 368 hold buffers; 138 tracks over 115%"
+top-trial-f,0487306+flow,nbic_top,global route,39.1,,0.0,0,,4391.7,27502,"top-route-19's flow with repair cells joining the spine's cell group; 3,789 tracks over 115%; detailed routing stopped at 4,484 violations in its fifth pass; withdrawn (runs/recovery-3.rst)"
+top-route-19,1a7eeb5,nbic_top,repair stage,71.3,,4.7,0,0,4440.7,28581,"tile clock pins on a trunk of their own, always-on chains along the tree, no buffering inside global placement, a buffer at tile_rail_en; figures are sign-off's (runs/signoff-top-3.rst); 260 hold buffers; port registers within 16.7 ps of the mean; drop 1.04% VDD, 0.64% VSS, 0.56% VDD_TILE; 67.40 mW with the tiles; flat timing +49.6 ps setup at SS, +4.6 ps hold at FF on 0487306's layout"

@@ -23,17 +23,17 @@ nbic_top,bench_pair_samples_per_cycle,1
 nbic_top,bench_sample_latency_cycles,16
 nbic_top,bench_workload_window_end_ns,7649
 nbic_top,bench_workload_window_start_ns,2649
-nbic_top,cell_area_um2,4750.15
+nbic_top,cell_area_um2,4440.72
 nbic_top,core_area_um2,81461.4
 nbic_top,die_area_um2,81461.4
 nbic_top,excepted_endpoints,232
 nbic_top,exceptions,15
-nbic_top,hold_slack_ns,0.005342
+nbic_top,hold_slack_ns,0.004681
 nbic_top,max_delays_ns,1.25
 nbic_top,multicycles,7
 nbic_top,period_ns,1.25
-nbic_top,power_mw,68.7577
-nbic_top,setup_slack_ns,0.025665
+nbic_top,power_mw,67.4006
+nbic_top,setup_slack_ns,0.071283
 nbic_top,synth_cells,21672
 nbic_top,timed_endpoints,58606
-nbic_top,wire_length_um,510252
+nbic_top,wire_length_um,460224
