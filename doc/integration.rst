@@ -445,7 +445,16 @@ Open items
 - The block's IR run feeds each bump site as a 20 um pad over the M9 lines
   below it. The chip's bump cell, its connection onto M9 and the drop outside
   the block have not been analysed.
-- Static drop, at the workload's power: the tile's final sign-off run gives
-  0.129% on ``VDD`` and 0.132% on ``VSS`` against its share of 0.3%; the
-  top's maps, drawn by ``make ir-maps`` from the top's whole sign-off run,
-  stand in the plan (section *Power grid*).
+- Static drop, at the workload's power: the tile's final sign-off run
+  (release 1.1) gives 0.158% on ``VDD`` and 0.180% on ``VSS`` against its
+  share of 0.3%; the top's, 1.04% on ``VDD``, 0.64% on ``VSS`` and 0.56% on
+  ``VDD_TILE`` against 2.1%. The maps, drawn by ``make ir-maps`` from each
+  level's whole sign-off run, stand in the plan (section *Power grid*).
+- The scan chains are ordered along each level's clock tree after it is
+  built, so a chip flow that builds the top's tree again must take the
+  chain order from the final netlists, or order the chains again.
+- The tile clock pins hang on a trunk of their own, with delay buffers
+  that bring each tile's registers to the top registers' mean arrival
+  (``flow/top/tile_clock.tcl``). A chip flow that times the top from the
+  tile's timing views must keep that trunk, or balance each tile's
+  ``max_clock_tree_path`` against its own registers.

@@ -38,4 +38,4 @@ top-trial-c,e894a55+flow,nbic_top,global route,26.2,,8.1,0,,4673.6,31474,"as top
 top-trial-d,e894a55+flow,nbic_top,global route,14.1,,6.9,0,,4573.1,31011,"tile of tile-route-6, the builder's tree; 2,511 hold buffers; 88 tracks over 115%"
 top-trial-e,e894a55+flow,nbic_top,global route,23.3,,5.8,0,,4400.4,28907,"tile clock pins on a trunk of their own; 368 hold buffers; 138 tracks over 115%"
 top-trial-f,0487306+flow,nbic_top,global route,39.1,,0.0,0,,4391.7,27502,"top-route-19's flow with repair cells joining the spine's cell group; 3,789 tracks over 115%; detailed routing stopped at 4,484 violations in its fifth pass; withdrawn (runs/recovery-3.rst)"
-top-route-19,1a7eeb5,nbic_top,repair stage,71.3,,4.7,0,0,4440.7,28581,"tile clock pins on a trunk of their own, always-on chains along the tree, no buffering inside global placement, a buffer at tile_rail_en; figures are sign-off's (runs/signoff-top-3.rst); 260 hold buffers; port registers within 16.7 ps of the mean; drop 1.04% VDD, 0.64% VSS, 0.56% VDD_TILE; 67.40 mW with the tiles; flat timing +49.6 ps setup at SS, +4.6 ps hold at FF on 0487306's layout"
+top-route-19,1a7eeb5,nbic_top,repair stage,71.3,,4.7,0,0,4440.7,28581,"tile clock pins on a trunk of their own, always-on chains along the tree, no buffering inside global placement, a buffer at tile_rail_en; figures are sign-off's (runs/signoff-top-3.rst); 260 hold buffers; port registers within 16.7 ps of the mean; drop 1.04% VDD, 0.64% VSS, 0.56% VDD_TILE; 67.40 mW with the tiles; flat timing +49.6 ps setup at SS, +4.6 ps hold at FF in every mode"

@@ -110,6 +110,7 @@ the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 | `make xcheck scan-tile scan-top flat-timing check-slvt acceptance` | the project's own checks: reset X-check, scan shift with launch-off-shift capture, flat timing across the levels, SLVT share, power-cycle acceptance |
 | `make acceptance-sdf` | the power-cycle acceptance with routed delays at SS, about 75 minutes, outside `make signoff` |
 | `make cell-growth ir-maps` | cell counts by kind, and the IR maps from the sign-off runs |
+| `python3 flow/power_by_kind.py build/signoff/<design>/power/instances.tsv [nbic_tile]` | power of a level by kind of cell, from a sign-off run's instance table |
 
 Thread counts are pinned, so runs repeat exactly. `build/` may be a link to a
 cache folder.
@@ -121,7 +122,7 @@ cache folder.
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | bit-accurate reference models |
-| `tb/`, `tests/` | testbench, tile bench, unit tests and the project's own checks |
+| `tb/`, `tests/` | testbench and tile bench (locked, equal to their locked copies), unit tests and the project's own checks |
 | `flow/` | constraints, floorplan, scan, placement, routing and check scripts, UPF |
 | `signoff/` | sign-off configurations, the locked limits, pending items |
 | `tools/` | everything that names the implementation tools |
