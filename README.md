@@ -36,7 +36,7 @@ the tile's (tile-route-6, `runs/signoff-tile-3.rst`) and the top's
 | throughput | 1 sample per pair per cycle | 1.0 | 1.0 | 1.0 | 1.0 | bench `workload` |
 | sample latency, ports included | 18 cycles | 14 at its ports | 14 | 16 | 16 | bench `workload` |
 | slicer error to updated coefficient | 8 cycles | 4 at its ports | 4 | 6 | 6 | tile bench `latency` |
-| notch reacquisition, 20 dB | 20,000 cycles | worst tone -51.7 dB at 20,000 | the same | every notch within 7,680 cycles after a power cycle at zero delay; the run with routed delays at SS is under way | every notch within 7,680 cycles, zero delay and routed delays at SS | bench `converge_d31`, `make acceptance acceptance-sdf`, `runs/acceptance-2.rst` |
+| notch reacquisition, 20 dB | 20,000 cycles | worst tone -51.7 dB at 20,000 | the same | every notch within 7,680 cycles after a power cycle, at zero delay and with routed delays at SS | every notch within 7,680 cycles, zero delay and routed delays at SS | bench `converge_d31`, `make acceptance acceptance-sdf`, `runs/acceptance-2.rst` |
 | placed cells | 226,000 in all (release 1.1), about 220,000 planned | 24,339 | 25,699 | 28,581; 223,293 in all | 32,736; 238,328 in all | `make cell-growth` |
 | hold buffers | | 127 | 882 | 260 | 2,845 | `make cell-growth` |
 | tile utilization | 57% | 57.7% after routing | 59.0% | | | sign-off |
