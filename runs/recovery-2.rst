@@ -4,12 +4,12 @@ Top hold buffers: the tile clock pins and the register tree
 Release 1.0's top held 2,845 hold buffers (top-route-18). Followed forward
 to the first pin that is not another hold buffer, 1,046 of them end at tile
 inputs (462 at ``u_tile4``, 204 at ``u_tile0``, 157 at ``u_tile1``, 132 at
-``u_tile6``, 42 at ``u_tile5``, 38 at ``u_tile2``, 11 at ``u_tile3``), about
-450 at the seed registers of the pair slices (``runs/recovery-4.rst``),
-about 350 at the scanner's accumulators, mostly their scan inputs, and
-about 150 at the register file's port registers. This record gives the
-cause of the first two kinds and the clock tree that removes them
-(top-route-19, commit 0487306).
+``u_tile6``, 42 at ``u_tile5``, 38 at ``u_tile2``, 11 at ``u_tile3``), 482
+at the seed registers of the pair slices (``runs/recovery-4.rst``), 360 at
+the scanner's accumulators, mostly their scan inputs, 192 at the register
+file's port registers and 253 elsewhere. This record gives the cause of the
+first two kinds and the clock tree that removes them (top-route-19, commit
+0487306).
 
 Cause
 -----
@@ -18,15 +18,16 @@ A tile's registers are clocked its own insertion delay after its clock pin:
 191 ps at SS and about 107 ps at FF, midway between the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of the tile's views at a
 20 ps edge. The tree builder takes those delays into its own tree. On the
-placement of top-route-18 it built a tree whose registers lie 388 to 688 ps
-after the clock port at SS (the builder's report), and it placed the leaf
+placement of top-route-18 its report gave latencies of 388 to 688 ps at SS
+over its sinks, and it placed the leaf
 buffers of the tile pins by the tiles' centres, which lie in the tile rows:
 the pins of ``u_tile4`` and ``u_tile6``, on the tile's spine edge, were fed
 from the north edge channel across the die to a buffer in the south edge
 channel and back over the tile, and came about 85 ps late at FF against the
 other tiles. Hold then had to be bought twice: before the late tiles' inputs,
-and wherever the spread of the register tree put a launching register early,
-as the pair slices' registers before ``u_tile0`` and ``u_tile1``.
+and wherever the spread of the register tree put a launching register early
+(the ``sample_q`` registers of pair 4, which feed ``u_tile4``, stood 66 ps
+before the registers' mean at FF).
 
 Trials at global route
 ----------------------

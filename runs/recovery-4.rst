@@ -24,8 +24,8 @@ FF, seed registers 316.5 (307.3 to 326.3)   315.2 (306.9 to 321.8)
 
 The gated branches were not late: in release 1.0 they stood about 28 ps
 before the mean. Their hold buffers came from the spread of the register
-tree (its registers lay 388 to 688 ps after the clock port at SS), which put
-many launching registers earlier still, and from the scan chains, stitched
+tree (the builder's latencies ran from 388 to 688 ps at SS), which put
+launching registers earlier still, and from the scan chains, stitched
 by location across leaves. Neither needed a change of its own: the tree of
 release 1.1 is built for the registers alone and spreads 19.8 ps
 (``runs/recovery-2.rst``), and the always-on chains are ordered along the
