@@ -67,8 +67,8 @@ which are unchanged.
 The whole design holds 8 x 24,339 tile cells and 28,581 of the top's own,
 223,293 in all (release 1.0: 238,328), against the 220,000 that the
 architecture plans. Of the top's remaining repair cells, 2,463 stand in the
-edge channels, because repair cells join no cell group and legalizing keeps
-them out of the spine (``runs/recovery-3.rst``).
+edge channels, because repair cells outside the spine's cell group are kept
+out of the spine by legalizing (``runs/recovery-3.rst``).
 
 Timing modes are ``func``, ``bypass`` (top only, tiles off and clamped),
 ``shift`` (scan shift at 100 MHz) and ``capture`` (at-speed capture, launch off

@@ -37,22 +37,23 @@ Causes and changes
 
 *Buffering inside global placement.* All 6,223 ``rebuffer`` cells of
 release 1.0 were already there after the scan stitch: timing-driven global
-placement buffers and sizes the netlist on its rough placement, mostly for
-nets that the placement then shortened. Global placement now leaves the
+placement buffers and sizes the netlist on its rough placement. Global
+placement now leaves the
 netlist alone (``flow/top/global_place.tcl``), and the repairs after
 placement add 2,138 timing-repair cells and 3,904 repeaters, 1,476 fewer in
 all, with setup at global route +68.3 ps against +23.3 ps on the same clock
 tree (top-trial-e against top-route-19, ``runs/recovery-2.rst``).
 
 *Repair cells outside the spine.* The floorplan holds the top's own cells
-in the spine as a cell group (``flow/top/floorplan.tcl``). A cell that a
-repair adds joins no group, and legalizing keeps it out of the spine, so the
+in the spine as a cell group (``flow/top/floorplan.tcl``). Not every cell
+that the repairs add joins that group (after the repairs of the placement
+stage, 1,160 had not), and legalizing keeps those out of the spine, so
 buffers of nets between the tiles and the spine go to the edge channels:
 the buffer of ``u_tile4/coef_a[5]`` (pin at x = 251.8 um on the tile's spine
 edge, load at (188.7, 106.7) um in the spine) stands at (200.9, 9.2) um, in
 the south channel, and its net crosses the tile twice. 2,463 of the 6,042
-repair cells stand there, among them 1,669 of the slew repeaters and all
-245 of the length repeaters, most on the tile outputs.
+repair cells stand there, among them 1,669 of the 3,614 slew repeaters and
+245 of the 290 length repeaters, most on the tile outputs.
 
 Trial withdrawn (top-trial-f): every cell added since the floorplan,
 except those on a port's net, joined the spine's group before each

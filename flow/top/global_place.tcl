@@ -2,10 +2,10 @@ set input 1_floorplan
 source $::env(FLOW_DIR)/common/load.tcl
 
 # Timing-driven placement would also buffer and size the netlist on its
-# rough placement: 6,223 cells at the top in release 1.0, mostly on nets
-# that placement then shortened. The repairs after placement buffer only
-# what the placed design needs (2,138 cells on the same netlist, with setup
-# at global route +68 ps against +23 ps).
+# rough placement: 6,223 cells at the top in release 1.0. The repairs after
+# placement buffer what the placed design needs: 2,138 timing-repair cells
+# and 3,904 repeaters on the same netlist, against 6,223 and 1,295, with
+# setup at global route +68 ps against +23 ps on the same clock tree.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # The partial blockage where the wires cross column 1 guides global

@@ -83,7 +83,7 @@ Open:
 - The whole design holds 223,293 placed cells, within the 226,000 of this
   release and 3,293 over the 220,000 that the architecture plans. Of the
   top's 6,042 repair cells, 2,463 stand in the edge channels, because cells
-  that the repairs add join no cell group and legalizing keeps them out of
+  that the repairs add outside the spine's cell group are kept out of
   the spine; letting them into the spine saved 1,078 cells at global route
   but the router did not converge (`runs/recovery-3.rst`). Stronger tile
   output buffers, planned repeaters on the long crossings and a register on
