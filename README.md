@@ -12,7 +12,14 @@ is ASAP7 at 800 MHz, timed at SS 0.63 V 100 C with 5% OCV.
 
 Both levels are signed off, and this is release 1.1, which takes back
 cells and power from release 1.0 with the same RTL, testbench, outline,
-pins, modes and sign-off. On a clean checkout of commit 1a7eeb5, placed beside the locked files so that `lock` compares them, the tile's release run (`make signoff SIGNOFF_ARGS=--release`) gave SIGNOFF PASS with `lock` passing; the top's release run and the project's own checks follow in the same run (`runs/release-2.rst`). The figures below are those
+pins, modes and sign-off. One `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout, placed beside the locked files
+so that `lock` compares them, gave SIGNOFF PASS on both levels under the
+release bars, with `lock` passing in both, and passed all ten of its checks
+(`runs/release-2.rst`): the tile's release run at commit 1a7eeb5 and, after
+the checkout was brought to commit 3b520dc (which adds only the top's
+recorded figures and documents), the top's release run and the project's
+own checks. The figures below are those
 of the recorded whole runs, which the release runs compared with their own:
 the tile's (tile-route-6, `runs/signoff-tile-3.rst`) and the top's
 (top-route-19, `runs/signoff-top-3.rst`), in `runs/signoff.csv`. Release
@@ -91,7 +98,13 @@ Open:
 - The register tree of the top is delayed at its root by six buffer stages
   so that the tile clock trunk can reach the far tiles early enough; a
   faster trunk would shorten it (`runs/recovery-2.rst`).
-- CI took 40 minutes at commit 1a7eeb5 on this machine beside two sign-off runs and a simulation (12 of 12 checks passed). Later commits change records and documents only.
+- Sign-off's `rtl` check rests 505 of the tile's 12,843 compare points
+  and 126 of the top's 17,393 (62 in release 1.0) on 20,000 random cycles
+  rather than a proof; the tile is proved in full by the project's own
+  equivalence check, the top by none of its own (`runs/release-2.rst`).
+- CI took 40 minutes at commit 1a7eeb5 on this machine beside two sign-off
+  runs and a simulation (12 of 12 checks passed). Later commits change
+  records, documents and one comment in `flow/top/global_place.tcl`.
 
 ## Using it
 
