@@ -102,9 +102,9 @@ Open:
   and 126 of the top's 17,393 (62 in release 1.0) on 20,000 random cycles
   rather than a proof; the tile is proved in full by the project's own
   equivalence check, the top by none of its own (`runs/release-2.rst`).
-- CI took 40 minutes at commit 1a7eeb5 on this machine beside two sign-off
-  runs and a simulation (12 of 12 checks passed). Later commits change
-  records, documents and one comment in `flow/top/global_place.tcl`.
+- CI took 25 minutes at commit f66811f on this machine (12 of 12 checks
+  passed), and 40 minutes at 1a7eeb5 beside two sign-off runs and a
+  simulation. Later commits change this README and no other file.
 
 ## Using it
 
