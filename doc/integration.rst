@@ -165,8 +165,8 @@ The block has no power switch. The board switches ``VDD_TILE`` from
   cycle of a power-down, and falls at once on a rail fault.
 - ``tile_rail_good`` must be high only while ``VDD_TILE`` is within its
   operating range, and must fall after the rail is removed. The sequencer
-  leaves its off state only after it has seen rail-good low, so a board that
-  holds rail-good high keeps the tiles off.
+  leaves its off state only in a cycle in which it sees rail-good low, so a
+  board that holds rail-good high keeps the tiles off.
 - Rail-good is synchronized on ``clk`` by a synchronizer without reset, so a
   reset never shows a false low.
 - With ``test_mode`` set, ``tile_rail_en`` is forced high, so the board must
@@ -358,8 +358,10 @@ CTRL                       0x004           power request, interrupt enable,
                                            seed source
 STATUS                     0x008           sequencer state, rail-good, tiles on,
                                            fault held
-FAULT                      0x00C           rail fault, write 1 to clear
-SEQ_TIMING                 0x010           reset and fill cycles of a power-up
+FAULT                      0x00C           rail fault and ramp timeout, write 1
+                                           to clear
+SEQ_TIMING                 0x010           reset and fill cycles of a power-up,
+                                           ramp timeout
 FFT_CTRL                   0x014           scanner run, frames, threshold
 SEED_CMD                   0x018           seed load, one bit per pair
 PAIR_CFG                   0x100 + 0x40 p  notch width, steps, loop delay,
@@ -385,8 +387,10 @@ Power-up
    rail-good, resets the tiles for ``RESET_CYCLES``, opens the clamps, loads
    the seeds and selects the tiles after ``FILL_CYCLES``.
 6. Poll ``STATUS`` until ``TILES_ON`` is 1 (``STATE`` 4). A rail that never
-   comes good holds ``STATE`` at 1 (RAMP) until ``rst_n``, so software times
-   out here and resets the symbol domain.
+   comes good ends RAMP after ``SEQ_TIMING.RAMP_TIMEOUT`` units of 4,096
+   ``clk`` cycles (1.31 ms at the default of 255) with a ramp timeout, below.
+   Set the field above the board's longest ramp. A value of 0 turns the
+   timeout off, and RAMP then lasts until the rail comes good or ``rst_n``.
 
 Seeding
 ~~~~~~~
@@ -425,6 +429,25 @@ drops ``tile_rail_en``, sets ``FAULT.RAIL_FAULT`` and raises ``irq``.
 3. Write 1 to ``FAULT.RAIL_FAULT``, which clears it and ``irq``. A new fault in
    the same cycle as the clear keeps the bit set.
 4. Once the board is ready, set ``CTRL.POWER_REQ`` again.
+
+Ramp timeout
+~~~~~~~~~~~~
+
+A rail that is not good within ``RAMP_TIMEOUT`` units ends the ramp. The
+sequencer drops ``tile_rail_en`` and returns to ``STATE`` 0 (OFF) with the
+tiles clamped, in reset and in bypass, sets ``FAULT.RAMP_TIMEOUT`` and raises
+``irq``. ``STATUS.FAULT_HELD`` is then 1. Traffic never stops, because the
+bypass stays selected and neither reset is needed.
+
+1. Read ``STATUS`` and ``FAULT``.
+2. Clear ``CTRL.POWER_REQ``, which ends the hold.
+3. Write 1 to ``FAULT.RAMP_TIMEOUT``, which clears it and ``irq``.
+4. Find out why the rail did not come good. A rail that comes good late,
+   after ``tile_rail_en`` has fallen, is not taken for a new ramp: the
+   sequencer leaves OFF only while the synchronized rail-good is low, so the
+   board must remove the rail and drop rail-good first.
+5. Set ``CTRL.POWER_REQ`` again, with a longer ``RAMP_TIMEOUT`` if the ramp
+   was merely slow.
 
 Open items
 ----------

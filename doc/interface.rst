@@ -116,8 +116,10 @@ address  name        access  fields (default)
 0x008    STATUS      RO      [2:0] STATE (OFF 0, RAMP 1, RESET 2, WARM 3, ON 4,
                              DRAIN 5), [3] RAIL_GOOD (synchronized), [4] TILES_ON,
                              [5] FAULT_HELD
-0x00C    FAULT       W1C     [0] RAIL_FAULT (0)
-0x010    SEQ_TIMING  RW      [7:0] RESET_CYCLES (16), [15:8] FILL_CYCLES (24)
+0x00C    FAULT       W1C     [0] RAIL_FAULT (0), [1] RAMP_TIMEOUT (0)
+0x010    SEQ_TIMING  RW      [7:0] RESET_CYCLES (16), [15:8] FILL_CYCLES (24),
+                             [23:16] RAMP_TIMEOUT (255), in units of 4,096 ``clk``
+                             cycles, 0 for none
 0x014    FFT_CTRL    RW      [0] RUN (1), [3:1] FRAMES_LOG2 (4), [7:4] THRESHOLD (1)
 0x018    SEED_CMD    WO      [7:0] load the seeds of pair p into its tile, reads zero
 =======  ==========  ======  ==========================================================
@@ -142,7 +144,12 @@ CTRL.SEED_SRC is 0 and the software seeds when it is 1. The same source is used
 by the sequencer's start-up load. COEF_i reads zero while the tiles are
 clamped.
 
-irq is RAIL_FAULT and IRQ_EN, registered on ``reg_clk``.
+FAULT.RAIL_FAULT is set by a loss of rail-good after the ramp and
+FAULT.RAMP_TIMEOUT by a ramp timeout (plan, section *Power sequencer*).
+STATUS.FAULT_HELD is 1 while the sequencer holds a fault of either kind in
+OFF. irq is (RAIL_FAULT or RAMP_TIMEOUT) and IRQ_EN, registered on
+``reg_clk``, so it follows a fault bit or a write of IRQ_EN by one
+``reg_clk`` cycle.
 
 Ordering where requests meet
 ----------------------------
@@ -156,6 +163,21 @@ AXI write and read channels both valid         each is accepted on its own chann
                                                write and one read may be outstanding
 software write of 1 to RAIL_FAULT and a new    the fault stays set
 fault in the same cycle
+software write of 1 to RAMP_TIMEOUT and a new  the bit stays set
+timeout event in the same ``reg_clk`` cycle
+synchronized rail-good high in the cycle in    RESET follows and no fault is set
+which the ramp timeout expires
+write of RAMP_TIMEOUT during RAMP              acts from the next end of a 4,096-cycle
+                                               unit. A value at or below the units done
+                                               ends RAMP there, and 0 stops the timeout
+synchronized ``rst_n`` low in the cycle that   no FAULT bit is set
+detects a fault
+synchronized ``rst_n`` low in the first cycle  the FAULT bit is set only if a ``reg_clk``
+of a fault event                               edge ends that cycle
+synchronized ``rst_n`` low from the second     the FAULT bit is set
+cycle of a fault event
+power request cleared and set again while a    OFF is left only once the synchronized
+rail is still up after a timeout or a fault    rail-good is low
 scanner writing a pair's seed table and        the load takes the table's previous contents
 SEED_CMD or start-up load of that pair
 seed load and a tracking update of one         the seed wins, the update is dropped
@@ -163,4 +185,5 @@ section in the same cycle
 power request changed during a power-up        acted on once ON is reached
 or a power-down                                (or OFF, after DRAIN)
 power request set again after a rail fault     ignored until the request has been seen clear
+or a ramp timeout
 =============================================  ==============================================

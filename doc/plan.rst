@@ -113,6 +113,24 @@ A reset of one domain alone does the following.
 * ``reg_rst_n`` alone returns the registers to their defaults. The symbol
   domain keeps running on the defaults it retimes. The power request returns
   to 0 and the sequencer treats that like a write of 0.
+* ``rst_n`` alone in the middle of RAMP returns the sequencer to OFF and
+  clears its ramp count, and no fault is set. POWER_REQ and RAMP_TIMEOUT keep
+  their values, so a new RAMP with a fresh count begins in the first cycle
+  after the reset in which the synchronized rail-good is low.
+* ``reg_rst_n`` alone in the middle of RAMP returns RAMP_TIMEOUT to 255 and
+  POWER_REQ to 0. RAMP goes on with its count kept, now against 255. A rail
+  that comes good leads through the power-up to ON and then straight to
+  DRAIN. A timeout sets FAULT.RAMP_TIMEOUT once the register domain is out of
+  reset, and the held fault ends in the next cycle because the request is
+  clear.
+* A fault event meets a reset as follows, counting the event's first
+  ``clk`` cycle as E. A synchronized ``rst_n`` low in the cycle in which the
+  fault is detected (E - 1) clears the sequencer before the event starts, so
+  no FAULT bit is set. Low in cycle E, it cuts the event to that one cycle,
+  and the FAULT bit is set only if a ``reg_clk`` rising edge ends cycle E
+  (one phase of the two). Low from E + 1 on, it leaves the event whole. An
+  event that ``reg_clk`` samples while the synchronized ``reg_rst_n`` is low
+  is lost.
 * While either synchronized reset is asserted, ``s_axil_awready``,
   ``s_axil_wready`` and ``s_axil_arready`` are low. They are low from the third
   ``reg_clk`` edge after a reset pin falls until two ``reg_clk`` cycles after
@@ -450,9 +468,10 @@ start-up seed load.
 state       rail_en      clamp    tile    output    leaves when
                                   reset
 ==========  ===========  =======  ======  ========  ==========================================
-OFF         0            on       on      bypass    power request set, rail-good seen low
-                                                    since OFF was entered, no fault held
-RAMP        1            on       on      bypass    synchronized rail-good high
+OFF         0            on       on      bypass    power request set, no fault held, and
+                                                    synchronized rail-good low in that cycle
+RAMP        1            on       on      bypass    synchronized rail-good high, or the ramp
+                                                    timeout (to OFF)
 RESET       1            on       on      bypass    RESET_CYCLES cycles have passed
 WARM        1            off      off     bypass    FILL_CYCLES cycles have passed
 ON          1            off      off     tile      power request clear
@@ -470,13 +489,45 @@ DRAIN       1, then 0    on       on      bypass    after the fixed steps below
   until software has cleared the power request, even if the request is set
   again later.
 * A power request that changes during a power-up is acted on once ON is
-  reached, and one that changes during DRAIN once OFF is reached. A rail that
-  never comes good therefore holds RAMP until ``rst_n``.
+  reached, and one that changes during DRAIN once OFF is reached.
+* OFF is left only in a cycle in which the synchronized rail-good is low. A
+  rail that is still up, or that comes good late after a ramp timeout, is
+  therefore never taken for a new ramp. The tiles stay off until the board
+  has removed the rail.
 * RESET lasts at least one cycle and WARM at least four, whatever the timer
   fields hold. The tile reset is released in WARM's second cycle and the tile
   adds a port register and 14 cycles of latency, so FILL_CYCLES below 18
   selects the tile before its pipeline has filled.
 * STATUS.TILES_ON is 1 exactly in ON.
+
+Ramp timeout
+^^^^^^^^^^^^
+
+A rail that never comes good would hold RAMP until ``rst_n``, which also
+clears the bypass lines and the FFT of every pair. The sequencer therefore
+ends RAMP after ``SEQ_TIMING.RAMP_TIMEOUT`` units of 4,096 ``clk`` cycles
+(5.12 us a unit, 1.31 ms at the default of 255). A value of 0 turns the
+timeout off, which gives the behaviour of release 1.1.
+
+* RAMP's cycles are counted from 1 in its first cycle, by a 12-bit step count
+  and an 8-bit unit count that run only in RAMP and restart at every entry.
+  A unit ends in every 4,096th cycle of RAMP.
+* The timeout expires in the cycle that ends unit n when RAMP_TIMEOUT is not
+  0 and n >= RAMP_TIMEOUT, with the field's value in that cycle. With the
+  field unchanged since RAMP began, that is RAMP cycle 4,096 x RAMP_TIMEOUT.
+* If the synchronized rail-good is low in that cycle, the sequencer goes to
+  OFF exactly as after a rail fault: ``tile_rail_en`` falls in the next
+  cycle, the tiles stay clamped, in reset and in bypass, FAULT.RAMP_TIMEOUT
+  is set and the fault is held. If rail-good is high in that cycle, RESET
+  follows as usual and no fault is set.
+* A held fault of either kind keeps the sequencer in OFF until software has
+  cleared the power request. STATUS.FAULT_HELD covers both kinds.
+* Each kind reaches ``reg_clk`` as an event of two ``clk`` cycles, so that
+  exactly one ``reg_clk`` edge sees it. The event starts in the cycle after
+  the one in which the fault is detected.
+* A write of RAMP_TIMEOUT during RAMP acts from the next end of a unit. A
+  value at or below the units already completed ends RAMP at the end of the
+  current unit, a larger value lengthens it, and 0 stops the timeout.
 * With ``test_mode`` set the outputs are overridden: clamps open,
   ``tile_rail_en`` high, and the tile reset follows the synchronized
   ``rst_n``. Tile scan chains pass the clamps, so this lets them shift from
