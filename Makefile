@@ -76,6 +76,9 @@ include tests/acceptance.mk
 # HAND-OFF AND POWER MAPS
 include flow/handoff.mk
 
+# RELEASE 1.2 ECO
+include flow/eco.mk
+
 # PLACED CHECKS
 # Unconstrained endpoints, constraints that match nothing and unconnected
 # supplies on the tile's placed database.
