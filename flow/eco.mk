@@ -46,3 +46,79 @@ $(ECO_BUILD)/equiv.stamp: $(ECO_BUILD)/reference.stamp $(ECO_BUILD)/synth.stamp 
 .PHONY: eco-src synth-eco equiv-eco
 synth-eco: $(ECO_BUILD)/synth.stamp
 equiv-eco: $(ECO_BUILD)/equiv.stamp
+
+# START
+# The released top's repaired database, as the top's own flow builds it.
+$(ECO_BUILD)/10_start.stamp: $(ECO_START).stamp FORCE
+	@flow/redo.sh $@ $(ECO_BUILD)/logs/10_start.log $(ECO_START).odb $(ECO_START).def $(ECO_START).spef -- \
+	  bash -c 'for kind in odb def spef; do cp $(ECO_START).$$kind $(ECO_BUILD)/10_start.$$kind || exit 1; done'
+
+# CONES
+# The fan-in cones of the new and rewritten registers, read from the new
+# synthesis into a patch description.
+ECO_CONES := $(ECO_BUILD)/reports/cones.tcl
+PNR_ENV_top_eco := PNR_HOOK_DIR=$(PNR_HOOK_DIR) LEVEL=top BUILD_DIR=$(ECO_BUILD) SDC=$(TOP_SDC) \
+  BLOCK_LEFS=$(TOP_TILE_LEF) BLOCK_LIBS=build/nbic_tile/nbic_tile_CORNER.lib
+ECO_INPUTS := flow/eco/settings.tcl $(wildcard $(PNR_HOOK_DIR)/eco/*.tcl) $(TOP_INPUTS)
+
+$(ECO_BUILD)/cones.stamp: $(ECO_BUILD)/synth.stamp build/nbic_top/synth.stamp FORCE
+	@flow/redo.sh $@ $(ECO_BUILD)/logs/cones.log $(ECO_BUILD)/synth.v build/nbic_top/synth.v flow/eco/cones.tcl $(ECO_INPUTS) -- \
+	  env $(PNR_ENV_top_eco) ECO_NETLIST=$(ECO_BUILD)/synth.v ECO_START_NETLIST=build/nbic_top/synth.v \
+	  ECO_CONES=$(ECO_CONES) $(PNR_RUN) flow/eco/cones.tcl
+	@tail -n 1 $(ECO_BUILD)/logs/cones.log
+
+# PATCH AND ROUTE
+# Eight threads, like the top's routing stages.
+$(ECO_BUILD)/11_eco_patch.stamp: private THREADS := 8
+$(ECO_BUILD)/11_eco_patch.stamp: $(ECO_BUILD)/10_start.stamp $(ECO_BUILD)/cones.stamp FORCE
+	@flow/redo.sh $@ $(ECO_BUILD)/logs/11_eco_patch.log $(ECO_BUILD)/10_start.odb $(ECO_CONES) flow/eco/patch.tcl $(ECO_INPUTS) -- \
+	  env $(PNR_ENV_top_eco) ECO_CONES=$(ECO_CONES) $(PNR_RUN) flow/eco/patch.tcl
+	@head -n 3 $(ECO_BUILD)/reports/11_eco_patch.txt
+
+$(ECO_BUILD)/12_eco_route.stamp: private THREADS := 8
+$(ECO_BUILD)/12_eco_route.stamp: $(ECO_BUILD)/11_eco_patch.stamp FORCE
+	@flow/redo.sh $@ $(ECO_BUILD)/logs/12_eco_route.log $(ECO_BUILD)/11_eco_patch.odb flow/eco/route.tcl $(ECO_INPUTS) -- \
+	  env $(PNR_ENV_top_eco) $(PNR_RUN) flow/eco/route.tcl
+
+$(ECO_BUILD)/11_eco_patch.odb $(ECO_BUILD)/11_eco_patch.def: $(ECO_BUILD)/11_eco_patch.stamp
+$(ECO_BUILD)/12_eco_route.odb $(ECO_BUILD)/12_eco_route.def: $(ECO_BUILD)/12_eco_route.stamp
+
+# REPAIR
+# The release 1.1 repair stage (flow/common/eco.tcl) with its margins, on
+# the parasitics that sign-off extracts from the routed patch, over every
+# endpoint.
+FINAL_STAGE_top_eco := 13_eco_repair
+ECO_PARASITICS := $(ECO_DIR)/nbic_top_eco
+
+$(ECO_PARASITICS).stamp: $(ECO_BUILD)/12_eco_route.stamp FORCE
+	@flow/redo.sh $@ $(ECO_PARASITICS).log $(ECO_BUILD)/12_eco_route.def signoff/nbic_top_eco.toml \
+	  signoff/nbic_top.limits.toml $(TOP_TILE_LEF) build/versions.txt -- \
+	  signoff run signoff/nbic_top_eco.toml --only parasitics -D layout=12_eco_route --out $(ECO_PARASITICS)
+
+$(ECO_BUILD)/13_eco_repair.stamp: private THREADS := 8
+$(ECO_BUILD)/13_eco_repair.stamp: $(ECO_BUILD)/12_eco_route.stamp $(ECO_PARASITICS).stamp FORCE
+	@flow/redo.sh $@ $(ECO_BUILD)/logs/13_eco_repair.log $(ECO_BUILD)/12_eco_route.odb flow/common/eco.tcl \
+	  $(PNR_HOOK_DIR)/eco.tcl $(PNR_HOOK_DIR)/eco_route_end.tcl $(ECO_PARASITICS)/parasitics/SS.spef \
+	  $(ECO_PARASITICS)/parasitics/FF.spef $(ECO_BUILD)/reports/12_eco_route_drc.rpt $(ECO_INPUTS) -- \
+	  env $(PNR_ENV_top_eco) $(ECO_MARGINS_top) ECO_INPUT=12_eco_route ECO_OUTPUT=13_eco_repair \
+	  ECO_ROUTE_DRC=$(ECO_BUILD)/reports/12_eco_route_drc.rpt ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics \
+	  THREADS=8 $(PNR_RUN) flow/common/eco.tcl
+	@cat $(ECO_BUILD)/reports/13_eco_repair_repairs.rpt
+
+$(ECO_BUILD)/13_eco_repair.odb $(ECO_BUILD)/13_eco_repair.def $(ECO_BUILD)/13_eco_repair.v \
+  $(ECO_BUILD)/13_eco_repair.spef: $(ECO_BUILD)/13_eco_repair.stamp
+
+ECO_FINAL := $(ECO_BUILD)/$(FINAL_STAGE_top_eco)
+$(ECO_BUILD)/gds.stamp: $(ECO_FINAL).stamp build/nbic_tile/gds.stamp FORCE
+	@flow/redo.sh $@ $(ECO_BUILD)/logs/gds.log $(ECO_FINAL).def flow/top/stream.py \
+	  $(TOP_TILE_LEF) $(TILE_GDS) build/versions.txt -- \
+	  $(PYTHON_EXE) flow/top/stream.py $(ECO_FINAL).def $(ECO_FINAL).gds \
+	  $(TOP_TILE_LEF) $(TILE_GDS)
+	@tail -n 1 $(ECO_BUILD)/logs/gds.log
+
+$(ECO_FINAL).gds: $(ECO_BUILD)/gds.stamp
+
+.PHONY: patch-eco route-eco final-eco
+patch-eco: $(ECO_BUILD)/11_eco_patch.stamp
+route-eco: $(ECO_BUILD)/12_eco_route.stamp
+final-eco: $(ECO_BUILD)/gds.stamp
