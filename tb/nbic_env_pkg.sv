@@ -77,6 +77,7 @@ package nbic_env_pkg;
     bit             force_error   [PAIRS];  // forced_error in place of the slicer's on valid samples
     logic [E_W-1:0] forced_error  [PAIRS];
     int             bubble_errors [PAIRS];  // percent of bubbles that get a valid error all the same
+    int             dropped_errors [PAIRS]; // percent of errors of valid samples sent invalid, with data
     prng            error_random;
 
     bit     engine_on = 0;
@@ -328,6 +329,13 @@ package nbic_env_pkg;
         if (!next_err_valid && bubble_errors[p] > 0 && error_random.below(100) < bubble_errors[p]) begin
           next_err_valid = 1'b1;
           next_err       = E_W'(error_random.next());
+        end
+
+        // An invalid error must update nothing, whatever its data (odd, so never zero)
+        if (slicer_line_valid[p][tap] && dropped_errors[p] > 0 &&
+            error_random.below(100) < dropped_errors[p]) begin
+          next_err_valid = 1'b0;
+          next_err       = E_W'(error_random.next() | 1);
         end
 
         // Stimulus
@@ -584,6 +592,22 @@ package nbic_env_pkg;
       end
     endtask
 
+    // Compares every COEF_i with the model's coefficient. The streams must be
+    // quiet, so that no update is in flight.
+    task check_coef_model(input string what);
+      logic [31:0] coef;
+      logic [31:0] expected;
+      for (int p = 0; p < PAIRS; p++) begin
+        for (int i = 0; i < NOTCHES; i++) begin
+          expected = {model[p].tile.active[i], 13'h0, 18'(model[p].tile.a[i])};
+          read_reg(reg_coef(p, i), coef);
+          if (coef !== expected)
+            fail($sformatf("pair %0d COEF_%0d %s reads 0x%08h, model 0x%08h (K_SEL %0d)", p, i,
+                           what, coef, expected, pair_cfg[p].k_sel));
+        end
+      end
+    endtask
+
     function void report_model_mismatches();
       for (int p = 0; p < PAIRS; p++)
         if (mismatches[p] != 0) $display("pair %0d: %0d mismatching outputs", p, mismatches[p]);
@@ -671,10 +695,12 @@ package nbic_env_pkg;
       watchdog_cycles = 12000;
       write_reg(REG_CTRL, CTRL_IRQ_EN | CTRL_SEED_SRC);
       for (int p = 0; p < PAIRS; p++) begin
+        pair_cfg[p].k_sel = (p + 1) % 4;
         pair_cfg[p].delay = delays[p];
         write_pair_cfg(p);
         gen[p].valid_percent = valid_percent[p];
         bubble_errors[p]     = 70;
+        dropped_errors[p]    = 20;
         gen[p].clear_tones();
         gen[p].add_tone(tone_bins[p][0], 350.0);
         gen[p].add_tone(tone_bins[p][1], 250.0);
@@ -689,6 +715,10 @@ package nbic_env_pkg;
       // Tiles on, then off, with gaps on every pair
       power_up_synced(on_cycle);
       wait_cycles(2500);
+      quiet_pairs();
+      check_coef_model("after tracking with gaps");
+      set_traffic(1);
+      wait_cycles(100);
       power_down_switch();
       wait_cycles(200);
       report_model_mismatches();
@@ -1665,6 +1695,7 @@ package nbic_env_pkg;
         force_error[p]     = 0;
         forced_error[p]    = '0;
         bubble_errors[p]   = 0;
+        dropped_errors[p]  = 0;
         model_checked[p]   = 0;
         bypass_checked[p]  = 0;
         switch_cycle[p]    = -1;
