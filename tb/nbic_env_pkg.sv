@@ -721,6 +721,34 @@ package nbic_env_pkg;
       wait_cycles(100);
       power_down_switch();
       wait_cycles(200);
+
+      // Restart from reset. The second sample comes 3 to 7 cycles after the
+      // first, so its error moves the FIR weight of that tap alone, and the
+      // third sample meets there what reset cleared from tap 1 to 5. The
+      // largest FIR step makes that weight show at the output. Taps 6 and 7
+      // shift out before any weight can read them.
+      wait_rail_down();
+      quiet_pairs();
+      for (int p = 0; p < PAIRS; p++) begin
+        int gap;
+        gap = 3 + p % 5;
+        pair_cfg[p].fir_mu = 0;
+        write_pair_cfg(p);
+        gen[p].valid_pattern.delete();
+        gen[p].valid_pattern.push_back(1);
+        repeat (gap - 1) gen[p].valid_pattern.push_back(0);
+        gen[p].valid_pattern.push_back(1);
+        repeat (TOP_LATENCY + delays[p] + 8) gen[p].valid_pattern.push_back(0);
+        gen[p].valid_pattern.push_back(1);
+        force_error[p]  = 1;
+        forced_error[p] = (p % 2 == 0) ? 8'sd120 : -8'sd120;
+      end
+      power_up_synced(on_cycle);
+      wait_cycles(2 * (TOP_LATENCY + MAX_DELAY + 8));
+      for (int p = 0; p < PAIRS; p++) force_error[p] = 0;
+      wait_cycles(300);
+      power_down_switch();
+      wait_cycles(200);
       report_model_mismatches();
 
       // Identity tiles switched in and out during gaps

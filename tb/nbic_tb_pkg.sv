@@ -224,6 +224,7 @@ package nbic_tb_pkg;
     prng    random;
     int     pam_scale;        // input LSBs per half level spacing, 64 is full scale
     int     valid_percent;
+    bit     valid_pattern[$];  // valid bits taken in order before valid_percent applies
     real    tone_bin[$];
     real    tone_amplitude[$];
     real    tone_phase[$];
@@ -273,7 +274,8 @@ package nbic_tb_pkg;
 
     function void next(input bit enable, output logic [X_W-1:0] data, output logic valid);
       int value;
-      valid = enable && (random.below(100) < valid_percent);
+      if (enable && valid_pattern.size() > 0) valid = valid_pattern.pop_front();
+      else valid = enable && (random.below(100) < valid_percent);
       data  = '0;
       if (valid) begin
         symbol = (2 * random.below(16) - 15) * pam_scale;
