@@ -28,9 +28,11 @@ First round
      - The pipeline never stalls. Valid travels with each sample, only
        recursion state is enabled by valid, and t[n] reads a held s[n-2]
        after a bubble. Reset overrides every enable and clock gate.
-     - bench ``gaps``: random valid gaps on every pair, output compared with
-       the model at constant latency, bypass switch during gaps, valid errors
-       on bubbles ignored; ``scan_gaps``: the scanner under gaps
+     - bench ``gaps``: random valid gaps on every pair at every K_SEL,
+       output and COEF_i compared with the model at constant latency,
+       bypass switch during gaps, valid errors on bubbles and invalid errors
+       carrying data ignored, sparse samples after a restart from reset;
+       ``scan_gaps``: the scanner under gaps
    * - R2
      - Mirror bins seed a second notch on one tone, a tone between bins seeds
        two notches, and bins 0 and 16 seed a = -2 or +2.

@@ -76,12 +76,13 @@ IR maps of both levels and the integration notes (`doc/integration.rst`).
 Open:
 
 - At a release, sign-off counts only the main bench, not the tile bench
-  (`[[extra_bench]]`), and four tile mutants that only the tile bench
-  catches survive there: 17 and 23 (the notch tracker's step size,
-  `k_shift`, of section 0) and 104 and 111 (the equalizer's tap reset and
-  the error-valid register's reset). The bars still hold (28 of 30 and 18
-  of 20). The bench is locked in this release, so no run that catches them
-  was added.
+  (`[[extra_bench]]`). In release 1.1 four tile mutants that only the tile
+  bench caught survived there (28 of 30 and 18 of 20): 17 and 23 (the loop
+  coefficient's shift, `k_shift`, of sections 0 and 1 at K_SEL other than
+  2), 104 (the reset of FIR tap 3) and 111 (the error valid beside the
+  gradient read). The bench's `gaps` run now catches all four, so the main
+  bench alone catches 30 of 30 and 20 of 20 (`runs/mutants-1.rst`). No
+  release run has been made with it yet.
 - Mutants 6 and 21 of the top survive and cannot be seen at any port: 6 is a
   reset value of a tile register that reloads every cycle while its valid is
   low, and the tile's output register forces its data to zero then; 21 is a
