@@ -49,6 +49,41 @@ doc/images/ir_nbic_top_%.png: flow/ir_map.py $(TOP_TILE_LEF) FORCE
 
 ir-maps: $(IR_IMAGES)
 
+# CONSTRAINTS
+# The shared SDC takes the reference pins of its port budgets from the
+# sign-off helper's at_mean_arrival, which the hand-off must not read. A
+# session on the final layout with sign-off's parasitics and the kit's
+# timing views, one for each mode and corner, reads the SDC and records the
+# pins. The hand-off SDC holds them in a table of its own, so that it reads
+# nothing outside its folder. The sessions run in OpenROAD, where sign-off
+# times, because the helper picks other registers in the router
+# (tools/README.rst).
+# $(1) level, $(2) final database without its extension, $(3) SDC, $(4)
+# modes, $(5) abstracts of the blocks inside, $(6) their timing views, with
+# CORNER for the corner
+define handoff_constraints
+HANDOFF_LEVELS += $(1)
+
+$(HANDOFF_DIR)/constraints/$(1)/%.stamp: $(2).def $(HANDOFF_DIR)/extraction/$(1)/report.json FORCE
+	@flow/redo.sh $$@ $(HANDOFF_DIR)/constraints/$(1)/$$*.log $(2).def $(3) \
+	  $(HANDOFF_DIR)/extraction/$(1)/parasitics/$$(*F).spef $(5) $$(subst CORNER,$$(*F),$(6)) \
+	  flow/handoff_reference.tcl flow/handoff_figures.tcl flow/common/lef.tcl flow/common/liberty.tcl -- \
+	  env DEF=$(2).def SPEF=$(HANDOFF_DIR)/extraction/$(1)/parasitics/$$(*F).spef SDC=$(3) \
+	  NBIC_MODE=$$(*D) CORNER=$$(*F) REFERENCE_DIR=$(HANDOFF_DIR)/constraints/$(1)/$$* \
+	  $(if $(5),BLOCK_LEFS='$(5)' BLOCK_LIBS='$(6)') $(OPENROAD_RUN) flow/handoff_reference.tcl
+
+HANDOFF_TABLES_$(1) := $(foreach mode,$(4),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/constraints/$(1)/$(mode)/$(corner)))
+
+$(HANDOFF_DIR)/constraints/$(1)/sdc.stamp: $$(addsuffix .stamp,$$(HANDOFF_TABLES_$(1))) $(3) flow/handoff_sdc.py
+	rm -rf $(HANDOFF_DIR)/constraints/$(1)/sdc
+	$(PYTHON_EXE) flow/handoff_sdc.py $(1) $(3) $(HANDOFF_DIR)/constraints/$(1)/sdc --modes '$(4)' \
+	  --corners '$(HANDOFF_CORNERS)' $$(addsuffix /reference.tsv,$$(HANDOFF_TABLES_$(1)))
+	touch $$@
+endef
+
+$(eval $(call handoff_constraints,nbic_tile,build/nbic_tile/$(FINAL_STAGE_tile),$(TILE_SDC),$(HANDOFF_MODES_nbic_tile)))
+$(eval $(call handoff_constraints,nbic_top,build/nbic_top/$(FINAL_STAGE_top),$(TOP_SDC),$(HANDOFF_MODES_nbic_top),$(TOP_TILE_LEF),build/nbic_tile/nbic_tile_CORNER.lib))
+
 # VIEWS
 # $(1) level, $(2) final stage
 define handoff_level
@@ -61,11 +96,7 @@ define handoff_level
 	  cp build/$(1)/$(1)_$$corner.lib $(HANDOFF_DIR)/$(1)/$(1)_$$corner.lib && \
 	  cp $(HANDOFF_DIR)/extraction/$(1)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef || exit 1; \
 	done
-	cp flow/sdc/$(1).sdc flow/upf/$(1).upf $(HANDOFF_DIR)/$(1)/
-	for mode in $(HANDOFF_MODES_$(1)); do \
-	  printf '%s\n' "set ::env(NBIC_MODE) $$mode" 'set ::clock_tree_built 1' \
-	    'source [file join [file dirname [info script]] $(1).sdc]' > $(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc; \
-	done
+	cp flow/upf/$(1).upf $(HANDOFF_DIR)/constraints/$(1)/sdc/* $(HANDOFF_DIR)/$(1)/
 	cp $(filter doc/images/ir_$(1)_%,$(IR_IMAGES)) $(HANDOFF_DIR)/$(1)/
 endef
 
@@ -73,7 +104,8 @@ endef
 define handoff_inputs
 HANDOFF_INPUTS_$(1) := build/$(2)/$(FINAL_STAGE_$(1)).gds build/$(2)/$(FINAL_STAGE_$(1)).v \
   $(foreach corner,$(HANDOFF_CORNERS),build/$(2)/abstract_$(corner).stamp) \
-  $(HANDOFF_DIR)/extraction/$(2)/report.json $(filter doc/images/ir_$(2)_%,$(IR_IMAGES))
+  $(HANDOFF_DIR)/extraction/$(2)/report.json $(filter doc/images/ir_$(2)_%,$(IR_IMAGES)) \
+  $(HANDOFF_DIR)/constraints/$(2)/sdc.stamp
 endef
 $(eval $(call handoff_inputs,tile,nbic_tile))
 $(eval $(call handoff_inputs,top,nbic_top))
