@@ -79,10 +79,74 @@ $(HANDOFF_DIR)/constraints/$(1)/sdc.stamp: $$(addsuffix .stamp,$$(HANDOFF_TABLES
 	$(PYTHON_EXE) flow/handoff_sdc.py $(1) $(3) $(HANDOFF_DIR)/constraints/$(1)/sdc --modes '$(4)' \
 	  --corners '$(HANDOFF_CORNERS)' $$(addsuffix /reference.tsv,$$(HANDOFF_TABLES_$(1)))
 	touch $$@
+
+# Each mode at the check corners, from the hand-off folder in a session
+# without the helper, against the source SDC's session.
+HANDOFF_CHECKS_$(1) := $(foreach mode,$(4),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_DIR)/checks/$(1)/$(mode)/$(corner)))
+
+$(HANDOFF_DIR)/checks/$(1)/%.passed: $(HANDOFF_DIR)/constraints/$(1)/%.stamp $(HANDOFF_DIR)/constraints/$(1)/sdc.stamp FORCE
+	@for file in $(HANDOFF_DIR)/constraints/$(1)/sdc/*; do \
+	  cmp -s $$$$file $(HANDOFF_DIR)/$(1)/$$$$(basename $$$$file) || \
+	    { echo "$(HANDOFF_DIR)/$(1) does not hold the current constraints: make handoff first"; exit 1; }; \
+	done
+	@mkdir -p $$(@D)
+	@$$(call handoff_session,$(1),$(2),$(HANDOFF_DIR)/$(1),$$*,$(HANDOFF_DIR)/checks/$(1)/$$*,$(5),$(6)) \
+	  || { grep -A12 '^FAIL' $(HANDOFF_DIR)/checks/$(1)/$$*.log || tail -n 20 $(HANDOFF_DIR)/checks/$(1)/$$*.log; exit 1; }
+	@tail -n 1 $(HANDOFF_DIR)/checks/$(1)/$$*.log
+	@touch $$@
+
+.PHONY: handoff-check-$(1)
+handoff-check-$(1): $$(addsuffix .passed,$$(HANDOFF_CHECKS_$(1)))
+	@$$(call handoff_paths,$(HANDOFF_DIR)/$(1)) || { echo "FAIL: the constraints in $(HANDOFF_DIR)/$(1) read a file outside it"; exit 1; }
+	@echo "handoff: the constraints of $(1) read nothing outside their folder and time as the source SDC"
 endef
 
+# The session's log is the output folder's name with .log.
+# $(1) level, $(2) final database, $(3) hand-off folder, $(4) mode/corner,
+# $(5) output folder, $(6) abstracts of the blocks, $(7) their timing views
+handoff_session = env DEF=$(2).def SPEF=$(HANDOFF_DIR)/extraction/$(1)/parasitics/$(notdir $(4)).spef \
+  HANDOFF_FOLDER=$(3) HANDOFF_LEVEL=$(1) NBIC_MODE=$(patsubst %/,%,$(dir $(4))) CORNER=$(notdir $(4)) \
+  REFERENCE_DIR=$(HANDOFF_DIR)/constraints/$(1)/$(4) CHECK_DIR=$(5) \
+  $(if $(6),BLOCK_LEFS='$(6)' BLOCK_LIBS='$(7)') $(OPENROAD_RUN) flow/handoff_check.tcl > $(5).log 2>&1
+
+# Every file that the constraints read must be named by its place beside the
+# file that reads it. Fails, and prints the lines, where one is not.
+# $(1) hand-off folder
+handoff_paths = ls $(1)/*.sdc $(1)/*.tcl > /dev/null && \
+  ! grep -nE '/opt/|\.\./|(^|[[;])[[:space:]]*(open|exec|load|glob|read_[a-z_]+)[[:space:]]' $(1)/*.sdc $(1)/*.tcl && \
+  ! { grep -n 'source' $(1)/*.sdc $(1)/*.tcl | grep -v 'source \[file join \[file dirname \[info script\]\] [[:alnum:]_.]*\]$$'; }
+
+HANDOFF_CHECK_CORNERS ?= SS
 $(eval $(call handoff_constraints,nbic_tile,build/nbic_tile/$(FINAL_STAGE_tile),$(TILE_SDC),$(HANDOFF_MODES_nbic_tile)))
 $(eval $(call handoff_constraints,nbic_top,build/nbic_top/$(FINAL_STAGE_top),$(TOP_SDC),$(HANDOFF_MODES_nbic_top),$(TOP_TILE_LEF),build/nbic_tile/nbic_tile_CORNER.lib))
+
+.PHONY: handoff-check handoff-check-bad
+handoff-check: $(addprefix handoff-check-,$(HANDOFF_LEVELS))
+
+# The check must fail on the tile's folder with the shared SDC, which
+# sources the helper, and on one whose table leaves out the slow corner's
+# reference pin of clk in func.
+HANDOFF_BAD_DIR := build/ci/handoff_bad
+
+handoff-check-bad: $(HANDOFF_DIR)/constraints/nbic_tile/sdc.stamp $(HANDOFF_DIR)/constraints/nbic_tile/func/SS.stamp
+	@rm -rf $(HANDOFF_BAD_DIR)
+	@mkdir -p $(HANDOFF_BAD_DIR)/outside $(HANDOFF_BAD_DIR)/no_pin
+	@cp $(HANDOFF_DIR)/constraints/nbic_tile/sdc/* $(HANDOFF_BAD_DIR)/outside/
+	@cp $(TILE_SDC) $(HANDOFF_BAD_DIR)/outside/
+	@cp $(HANDOFF_DIR)/constraints/nbic_tile/sdc/* $(HANDOFF_BAD_DIR)/no_pin/
+	@sed -i 's/^\(  {func SS clk} *\){.*}$$/\1{-}/' $(HANDOFF_BAD_DIR)/no_pin/nbic_tile_arrival.tcl
+	@grep -q '^  {func SS clk} *{-}$$' $(HANDOFF_BAD_DIR)/no_pin/nbic_tile_arrival.tcl
+	@if $(call handoff_paths,$(HANDOFF_BAD_DIR)/outside); then \
+	  echo "the path check passed the outside case"; exit 1; \
+	fi
+	@for case in "outside source /opt/signoff/sdc.tcl, outside" "no_pin lines of the constraints differ"; do \
+	  set -- $$case; name=$$1; shift; \
+	  if $(call handoff_session,nbic_tile,build/nbic_tile/$(FINAL_STAGE_tile),$(HANDOFF_BAD_DIR)/$$name,func/SS,$(HANDOFF_BAD_DIR)/$$name.check); then \
+	    echo "the hand-off check passed the $$name case"; exit 1; \
+	  fi; \
+	  grep "^FAIL.*$$*" $(HANDOFF_BAD_DIR)/$$name.check.log || { echo "the $$name case failed for another reason"; tail -n 5 $(HANDOFF_BAD_DIR)/$$name.check.log; exit 1; }; \
+	done
+	@echo "the hand-off check failed both bad cases, as it must"
 
 # VIEWS
 # $(1) level, $(2) final stage
