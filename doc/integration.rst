@@ -311,6 +311,8 @@ netlist           ``<level>.v``                                     final netlis
                                                                     and fill
 parasitics        ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``   sign-off's extraction of the final layout
 constraints       ``<level>.sdc``                                   every mode, selected by ``NBIC_MODE``
+reference pins    ``<level>_arrival.tcl``                           the register that the port budgets count
+                                                                    from, by mode, corner and clock
 mode constraints  ``<level>_<mode>.sdc``                            one mode: sets ``NBIC_MODE`` and reads
                                                                     ``<level>.sdc`` from its own folder
 power intent      ``<level>.upf``                                   domains, supplies and isolation
@@ -319,12 +321,26 @@ IR maps           ``ir_<level>_<net>.png``                          static drop 
 
 - The modes are ``func``, ``shift`` and ``capture`` at both levels, and
   ``bypass`` (tiles off and clamped) at the top.
-- The mode files also mark the clock trees as built, so that the port
-  budgets count from the mean clock arrival of the final layout.
+- The constraints read no file outside their folder. The port budgets count
+  from the clock pin of a register near the mean clock arrival of the final
+  layout (``-reference_pin``), and ``<level>_arrival.tcl`` names that
+  register. The register nearest the mean is not the same at every corner,
+  so the reader sets ``NBIC_CORNER`` to ``SS``, ``TT`` or ``FF`` before a
+  mode file is read, and reads the constraints once for each corner. The
+  clocks are propagated.
 - The kit has one set of extraction rules, so the three SPEF files hold the
   same values. Sign-off times the slow and the fast corner on them.
 - The Liberty views are written from an SDC without driving cells, one
   corner a session, so that no arc counts the driver of the clock port.
+
+The reference pins are taken from the final layout, with sign-off's
+parasitics and the kit's timing views, in one timing session for each mode
+and corner that reads the flow's own SDC. ``make handoff-check`` then reads
+each mode from the hand-off folder at the slow corner, in a session without
+the sign-off installation, and passes only where the constraints held by the
+timer and the setup and hold slack at every port equal those of the flow's
+SDC. It also fails on any file that the constraints read from outside the
+folder.
 
 The chip integrates the top's views. The top's netlist instantiates
 ``nbic_tile``, so a netlist simulation or a flat timing run also reads the
@@ -431,12 +447,22 @@ Open items
 
 - The README states the block's sign-off status, with the commit of each
   level's recorded run, and what remains open.
-- The shared SDC files source the sign-off installation's SDC helper by its
-  absolute path (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which
-  names the register nearest the mean clock arrival as the reference pin of
-  the port budgets. A chip flow without that installation must replace that
-  line with its own procedure of the same name, which returns ``-clock
-  CLOCK`` and, behind the tree, a ``-reference_pin``.
+- The hand-off constraints name fixed registers as the reference pins of
+  the port budgets, those nearest the mean clock arrival of the final layout
+  in a session of one corner. A session that times several corners at once
+  must still take one corner's registers, since the table holds no choice
+  across corners. A chip flow that builds the block's clock trees again must
+  choose the registers again, because the budgets would then count from
+  registers that are no longer near the mean. The flow's own SDC files find
+  them with the sign-off installation's SDC helper (``at_mean_arrival``).
+- In the tile's ``shift`` mode, sign-off's last run counts the budgets from
+  the same registers as in ``func``, while a session with the kit's timing
+  views, and so the hand-off, takes others (at SS the mean arrival is
+  204.8 ps in ``shift`` against 209.9 ps in ``func``). Sign-off reads the
+  clock-gate cells without the conditions on their clock arcs that the kit's
+  views carry, which is the likely cause but has not been confirmed. Every
+  other mode of the tile, and every mode of the top, uses the registers of
+  that run.
 - The three SPEF files are one extraction. A chip flow that times RC corners
   apart must extract the top again with its own corner rules.
 - Every chain has been simulated in shift with one launch-off-shift capture

@@ -119,6 +119,7 @@ the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 | `make synth` | netlists of both levels in `build/` |
 | `make final-tile final-top` | each level to its routed database, GDS and views |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and UPF of both levels in `build/handoff/` |
+| `make handoff-check handoff-check-bad` | each mode of the hand-off SDC at SS against the flow's SDC on the final layout, with no file read from outside the hand-off folder, and the same check failing on two bad folders |
 | `make signoff` | both levels' `signoff` runs and the project's own checks on the final databases, with one summary; fails on any failure. `SIGNOFF_ARGS=--release` applies the release bars to both runs; `--record` belongs to a run of its own, since a release compares its figures with the record |
 | `make xcheck scan-tile scan-top flat-timing check-slvt acceptance` | the project's own checks: reset X-check, scan shift with launch-off-shift capture, flat timing across the levels, SLVT share, power-cycle acceptance |
 | `make acceptance-sdf` | the power-cycle acceptance with routed delays at SS, about 75 minutes, outside `make signoff` |
