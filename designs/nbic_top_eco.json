@@ -72,7 +72,8 @@
       "+test=power",
       "+test=bypass",
       "+test=registers",
-      "+test=fir_limits"
+      "+test=fir_limits",
+      "+test=ramp_timeout"
     ]
   },
   "spec": "doc/plan.rst",
