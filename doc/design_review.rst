@@ -167,3 +167,78 @@ Second round
        and in the bypass.
      - bench ``bypass``: identical output across switches with the tile
        passing its input; the model's loops converge with this sign
+
+Release 1.2
+-----------
+
+One reader worked cases through the ramp timeout with the requirements, the
+plan and the released specification. The findings on the function of the
+change are below. Their bench run, ``ramp_timeout``, is listed in
+``designs/nbic_top_eco.json`` and runs its cases in turn; ``+case=NAME``
+runs one alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With ``RAMP_TIMEOUT`` at 1, OFF is entered at cycle 4,097 with
+       rail-good low. A rail that comes good at 4,160 and a request cleared
+       and set again by 4,400 start a new RAMP on the late rail-good, and the
+       tiles run until the board's switch-off drops it, a rail fault.
+     - serious
+     - OFF is left only in a cycle in which the synchronized rail-good is
+       low.
+     - bench ``ramp_timeout``, cases ``late_rail`` and ``good_after``: the
+       request cleared and set again while the late rail-good is high, OFF
+       kept until it falls and RAMP in the cycle after
+   * - E6
+     - ``rst_n`` in the cycle after a timeout cuts the two-cycle fault
+       event, so ``reg_clk`` may miss it. A rail fault has the same case.
+     - minor
+     - The plan states the outcome for a synchronized ``rst_n`` first low
+       in each cycle around the event.
+     - bench ``ramp_timeout``, cases ``rst_event_before``,
+       ``rst_event_edge``, ``rst_event_no_edge``, ``rst_event_after``,
+       ``rst_fault_edge`` and ``rst_fault_no_edge``: FAULT and ``irq`` at
+       both ``reg_clk`` phases, and a register read in the first cycle after
+       the reset
+
+The run's other cases check the plan's outcomes directly (section *Power
+sequencer*, *Ramp timeout*, and section *Clocks and resets*). Every case
+keeps samples on all eight pairs and compares each output with its input
+at the fixed latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - case
+     - checks
+   * - ``timeout_1``, ``timeout_2``
+     - ``tile_rail_en`` low from the cycle after RAMP cycle 4,096 x
+       ``RAMP_TIMEOUT``, ``irq`` one ``reg_clk`` cycle after the edge that
+       takes the event, STATUS and FAULT, OFF held while the request stays
+       set, FAULT cleared by writing 1 alone, then a clean power-up
+   * - ``good_before``, ``good_at``
+     - synchronized rail-good first high one cycle before and in the cycle
+       of the timeout: RESET, no fault, ON
+   * - ``good_after``
+     - rail-good one cycle after the timeout: the timeout and its fault
+   * - ``timeout_0``
+     - ``RAMP_TIMEOUT`` 0: RAMP past three units, no fault, then ON
+   * - ``write_at``, ``write_larger``, ``write_zero``
+     - ``RAMP_TIMEOUT`` written during RAMP to the units done, to a larger
+       value, and to 0 and later to a value below the units done
+   * - ``rst_ramp``
+     - ``rst_n`` alone in RAMP: OFF, no fault, fields kept, a new RAMP and
+       a full count
+   * - ``reg_rst_ramp``, ``reg_rst_good``
+     - ``reg_rst_n`` alone in RAMP: defaults, the count kept, a timeout
+       whose hold ends at once, or a late rail that runs through ON
+       straight to DRAIN
