@@ -235,6 +235,9 @@ at the fixed latency.
    * - ``write_at``, ``write_larger``, ``write_zero``
      - ``RAMP_TIMEOUT`` written during RAMP to the units done, to a larger
        value, and to 0 and later to a value below the units done
+   * - ``clear_at_event``
+     - a write of 1 to FAULT.RAMP_TIMEOUT acting in the ``reg_clk`` cycle
+       of a new timeout event: the bit stays set and ``irq`` rises
    * - ``rst_ramp``
      - ``rst_n`` alone in RAMP: OFF, no fault, fields kept, a new RAMP and
        a full count

@@ -1,7 +1,7 @@
 diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
 --- a/tb/nbic_env_pkg.sv
 +++ b/tb/nbic_env_pkg.sv
-@@ -104,6 +104,25 @@
+@@ -104,6 +104,26 @@
      bit      good_low_seen = 1;
      longint  rail_en_rises = 0;
  
@@ -22,12 +22,13 @@ diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
 +    longint  rail_en_fall_cycle = -1;
 +    logic    irq_seen = 1'b0;
 +    longint  irq_rise_cycle = -1;
++    longint  irq_fall_cycle = -1;
 +    int      reg_edge_parity = 0;       // clk edges of that parity are reg_clk edges
 +
      logic [31:0] loaded_coef [PAIRS][NOTCHES];
  
      // Samples of every pair for the scanner check
-@@ -237,6 +256,19 @@
+@@ -237,6 +257,20 @@
      endfunction
  
      task engine_tick();
@@ -41,13 +42,14 @@ diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
 +      reg_edge_parity = int'((vif.reg_clk === 1'b1) ? vif.cycle % 2 : (vif.cycle + 1) % 2);
 +      if (vif.irq !== irq_seen) begin
 +        if (vif.irq === 1'b1) irq_rise_cycle = vif.cycle;
++        else irq_fall_cycle = vif.cycle;
 +        irq_seen = vif.irq;
 +      end
 +
        // Resets
        if (rst_request && vif.rst_n) begin
          vif.rst_n      = 1'b0;
-@@ -265,13 +297,16 @@
+@@ -265,13 +299,16 @@
            if (!good_low_seen)
              fail("tile_rail_en rose while tile_rail_good had stayed high since the rail was last requested off");
            if (rail_en_forbidden)
@@ -66,7 +68,7 @@ diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
        else if (rail_en_seen === 1'b1 && $realtime - rail_en_changed >= rail_rise_ns)
          vif.tile_rail_good = 1'b1;
        else if (rail_en_seen !== 1'b1 && $realtime - rail_en_changed >= rail_fall_ns)
-@@ -1531,6 +1566,10 @@
+@@ -1531,6 +1568,10 @@
        cfg_expected[6] = 32'h0000_FF00;
        write_reg(REG_SEQ_TIMING, 32'h0000_3300, 4'b0010);
        expect_reg(REG_SEQ_TIMING, 32'h0000_3305, "SEQ_TIMING with strobe 0010");
@@ -77,7 +79,7 @@ diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
  
        // Address and data on separate cycles, slow response ready
        begin
-@@ -1637,6 +1676,543 @@
+@@ -1637,6 +1678,593 @@
        expect_reg(reg_coef(3, 0), {1'b1, 13'h0, 18'(seed_of_quarter(44))}, "COEF after SEED_CMD");
      endtask
  
@@ -554,6 +556,55 @@ diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
 +      wait_cycles(8);
 +    endtask
 +
++    // A write of 1 to FAULT.RAMP_TIMEOUT that acts at the reg_clk edge taking a
++    // new timeout event. The write's latency comes from a clear with no event,
++    // whose reg_clk edge is that of the irq fall less one reg_clk cycle.
++    task clear_at_event_case(input string what);
++      longint ramp_start;
++      longint expiry;
++      longint event_edge;
++      longint accepted_reg_cycle;
++      longint accepted_cycle;
++      longint latency;
++      longint drive_edge;
++      write_reg(REG_SEQ_TIMING, ramp_timing(1));
++      start_ramp(what, ramp_start);
++      expect_timeout(ramp_start, 1, 1, what);
++      set_power_req(0);
++      wait_cycles(8);
++      axi_write_full(REG_FAULT, FAULT_RAMP_TIMEOUT, 4'hF, 0, 0, 0, accepted_reg_cycle,
++                     accepted_cycle);
++      wait_cycles(8);
++      if (irq_fall_cycle < accepted_cycle) begin
++        fail($sformatf("%s: irq did not fall after FAULT was cleared", what));
++        return;
++      end
++      latency = irq_fall_cycle - 2 - accepted_cycle;
++
++      // The write is taken in the cycle after the reg_clk edge that starts it
++      start_ramp(what, ramp_start);
++      expiry     = ramp_start + RAMP_UNIT - 1;
++      event_edge = reg_edge_ends(expiry + 1) ? expiry + 2 : expiry + 3;
++      drive_edge = event_edge - latency - 1;
++      if (!reg_edge_ends(drive_edge - 1))
++        fail($sformatf("%s: a write %0d cycles ahead of its effect cannot start at a reg_clk edge",
++                       what, latency + 1));
++      wait_until(drive_edge - 1);
++      axi_write_full(REG_FAULT, FAULT_RAMP_TIMEOUT, 4'hF, 0, 0, 0, accepted_reg_cycle,
++                     accepted_cycle);
++      $display("%s: clear taken in cycle %0d, acting at the edge of cycle %0d, the event's edge %0d",
++               what, accepted_cycle, accepted_cycle + latency, event_edge);
++      if (accepted_cycle + latency != event_edge)
++        fail($sformatf("%s: the clear acts at the edge of cycle %0d, not at the event's edge %0d",
++                       what, accepted_cycle + latency, event_edge));
++      wait_until(expiry + 12);
++      expect_reg(REG_FAULT, FAULT_RAMP_TIMEOUT, {what, ", FAULT after a clear with the event"});
++      if (irq_rise_cycle != event_edge + 2 || vif.irq !== 1'b1)
++        fail($sformatf("%s: irq last rose in cycle %0d and is %b, expected high from %0d", what,
++                       irq_rise_cycle, vif.irq, event_edge + 2));
++      release_hold(FAULT_RAMP_TIMEOUT, what);
++    endtask
++
 +    task ramp_case(input string name);
 +      case (name)
 +        "timeout_1":         ramp_timeout_case(1, name);
@@ -566,6 +617,7 @@ diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
 +        "write_at":          ramp_write_case(3, 1, RAMP_UNIT + 1000, 2, name);
 +        "write_larger":      ramp_write_case(1, 2, 1000, 2, name);
 +        "write_zero":        ramp_write_zero_case(name);
++        "clear_at_event":    clear_at_event_case(name);
 +        "rst_ramp":          rst_ramp_case(name);
 +        "reg_rst_ramp":      reg_rst_ramp_case(name);
 +        "reg_rst_good":      reg_rst_good_case(name);
@@ -582,7 +634,7 @@ diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
 +    task run_ramp_timeout();
 +      string names[$] = '{"timeout_1", "timeout_2", "good_before", "good_at", "good_after",
 +                          "late_rail", "timeout_0", "write_at", "write_larger", "write_zero",
-+                          "rst_ramp", "reg_rst_ramp", "reg_rst_good", "rst_event_before",
++                          "clear_at_event", "rst_ramp", "reg_rst_ramp", "reg_rst_good", "rst_event_before",
 +                          "rst_event_edge", "rst_event_no_edge", "rst_event_after",
 +                          "rst_fault_edge", "rst_fault_no_edge"};
 +      string  only;
@@ -621,7 +673,7 @@ diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
      function new(virtual nbic_tb_if vif, virtual axil_if vif_axi, real period_ns);
        this.vif       = vif;
        this.vif_axi   = vif_axi;
-@@ -1707,6 +2283,7 @@
+@@ -1707,6 +2335,7 @@
          "bypass":       run_bypass();
          "registers":    run_registers();
          "fir_limits":   run_fir_limits();
