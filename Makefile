@@ -151,11 +151,18 @@ TILE_VIEWS := build/nbic_tile/abstract_SS.stamp build/nbic_tile/abstract_TT.stam
 early-top: build/nbic_top/synth.stamp $(TILE_VIEWS)
 	signoff run signoff/nbic_top.toml -j $(SIGNOFF_JOBS) --early build/nbic_top/synth.v
 
+# The release 1.2 top, from the patched sources.
+bench-eco: build/nbic_top_eco/src.stamp
+	signoff run signoff/nbic_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
+
+early-eco: build/nbic_top_eco/synth.stamp $(TILE_VIEWS)
+	signoff run signoff/nbic_top_eco.toml -j $(SIGNOFF_JOBS) --early build/nbic_top_eco/synth.v
+
 # CONTINUOUS INTEGRATION
 # Each check runs even when an earlier one failed; the results are counted in
 # build/ci/results.txt.
-CI_CHECKS := bench-tile bench-top check-placed-tile check-placed-bad equiv-tile early-tile early-top scan-tile scan-los-bad \
-  $(PNR_CI_CHECKS)
+CI_CHECKS := bench-tile bench-top bench-eco equiv-eco check-placed-tile check-placed-bad equiv-tile early-tile early-top \
+  early-eco scan-tile scan-los-bad $(PNR_CI_CHECKS)
 
 ci:
 	@mkdir -p build/ci

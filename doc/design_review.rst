@@ -173,9 +173,9 @@ Second round
 Release 1.2
 -----------
 
-One reader worked cases through the ramp timeout with the requirements, the
-plan and the released specification. The findings on the function of the
-change are below. Their bench run, ``ramp_timeout``, is listed in
+One reader worked cases through the ramp timeout and its ECO with the
+requirements, the plan and the released specification. The findings are
+below. Their bench run, ``ramp_timeout``, is listed in
 ``designs/nbic_top_eco.json`` and runs its cases in turn; ``+case=NAME``
 runs one alone.
 
@@ -199,6 +199,45 @@ runs one alone.
      - bench ``ramp_timeout``, cases ``late_rail`` and ``good_after``: the
        request cleared and set again while the late rail-good is high, OFF
        kept until it falls and RAMP in the cycle after
+   * - E2
+     - Copied whole, the fan-in cones of read data bits 1 and 16 to 23
+       bring the read multiplexer, some 440 gates and 36 flops, and leave
+       about 350 start cells dead, which ``[frozen]`` then finds removed.
+     - serious
+     - The new fields join the read data at the flops' inputs, where the
+       start's multiplexer gives 0 for them. Only the sequencer's registers
+       and ``irq_q`` take their cones whole. The added flops and the
+       removed start cells are listed under ``except``.
+     - sign-off ``frozen`` on the ECO's top, with cells added and removed
+       in ``runs/eco-2.rst``; ``make check-eco-frozen`` holds the list to
+       the patch
+   * - E3
+     - New cells outside the spine's group are legalized into the edge
+       channels, 84 um or more from the sequencer.
+     - serious
+     - Every new cell joins the spine's group before each legalization,
+       with every start cell locked.
+     - the patch record lists each new cell's place (``runs/eco-2.rst``);
+       the floorplan check on the ECO's layout
+   * - E4
+     - The ECO's route moves untouched wires and clock trunks, which a
+       repair of the patch's own paths never sees.
+     - serious
+     - Placement's timing passes and the patch's repair touch no start
+       cell or start net. After the route the release 1.1 repair stage runs
+       on sign-off's parasitics over every endpoint.
+     - sign-off ``slack``, ``clocks`` and ``electrical`` on the ECO's top;
+       flat timing in every mode
+   * - E5
+     - The reviewer read the top's configuration as naming release 1.1's
+       RTL.
+     - not a fault
+     - The statement of work keeps a frozen design's RTL and scripts as
+       they are and puts an ECO's RTL and bench changes in ``eco/`` as
+       patches, with a sign-off configuration of its own. ``rtl/`` and
+       ``signoff/nbic_top.toml`` stay release 1.1's, and
+       ``signoff/nbic_top_eco.toml`` names the patched copy.
+     - ``lock``, and both top configurations
    * - E6
      - ``rst_n`` in the cycle after a timeout cuts the two-cycle fault
        event, so ``reg_clk`` may miss it. A rail fault has the same case.

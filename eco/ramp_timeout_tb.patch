@@ -1,7 +1,7 @@
 diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
 --- a/tb/nbic_env_pkg.sv
 +++ b/tb/nbic_env_pkg.sv
-@@ -104,6 +104,26 @@
+@@ -105,6 +105,26 @@
      bit      good_low_seen = 1;
      longint  rail_en_rises = 0;
  
@@ -28,7 +28,7 @@ diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
      logic [31:0] loaded_coef [PAIRS][NOTCHES];
  
      // Samples of every pair for the scanner check
-@@ -237,6 +257,20 @@
+@@ -238,6 +258,20 @@
      endfunction
  
      task engine_tick();
@@ -49,7 +49,7 @@ diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
        // Resets
        if (rst_request && vif.rst_n) begin
          vif.rst_n      = 1'b0;
-@@ -265,13 +299,16 @@
+@@ -266,13 +300,16 @@
            if (!good_low_seen)
              fail("tile_rail_en rose while tile_rail_good had stayed high since the rail was last requested off");
            if (rail_en_forbidden)
@@ -68,7 +68,7 @@ diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
        else if (rail_en_seen === 1'b1 && $realtime - rail_en_changed >= rail_rise_ns)
          vif.tile_rail_good = 1'b1;
        else if (rail_en_seen !== 1'b1 && $realtime - rail_en_changed >= rail_fall_ns)
-@@ -1531,6 +1568,10 @@
+@@ -1589,6 +1626,10 @@
        cfg_expected[6] = 32'h0000_FF00;
        write_reg(REG_SEQ_TIMING, 32'h0000_3300, 4'b0010);
        expect_reg(REG_SEQ_TIMING, 32'h0000_3305, "SEQ_TIMING with strobe 0010");
@@ -79,7 +79,7 @@ diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
  
        // Address and data on separate cycles, slow response ready
        begin
-@@ -1637,6 +1678,593 @@
+@@ -1695,6 +1736,593 @@
        expect_reg(reg_coef(3, 0), {1'b1, 13'h0, 18'(seed_of_quarter(44))}, "COEF after SEED_CMD");
      endtask
  
@@ -673,7 +673,7 @@ diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
      function new(virtual nbic_tb_if vif, virtual axil_if vif_axi, real period_ns);
        this.vif       = vif;
        this.vif_axi   = vif_axi;
-@@ -1707,6 +2335,7 @@
+@@ -1766,6 +2394,7 @@
          "bypass":       run_bypass();
          "registers":    run_registers();
          "fir_limits":   run_fir_limits();

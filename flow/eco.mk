@@ -12,7 +12,7 @@ ECO_START := build/nbic_top/$(FINAL_STAGE_top)
 $(ECO_SRC).stamp: build/versions.txt FORCE
 	@flow/redo.sh $@ $(ECO_BUILD)/logs/src.log $(wildcard rtl/*.sv tb/*.sv model/*.sv) $(ECO_PATCHES) -- \
 	  bash -c 'set -e; rm -rf $(ECO_SRC); mkdir -p $(ECO_SRC); cp -r rtl tb model $(ECO_SRC)/; \
-	  for patch in $(ECO_PATCHES); do echo "$$patch"; patch -p1 -d $(ECO_SRC) < $$patch; done'
+	  for patch in $(ECO_PATCHES); do echo "$$patch"; patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done'
 
 eco-src: $(ECO_SRC).stamp
 
@@ -122,3 +122,52 @@ $(ECO_FINAL).gds: $(ECO_BUILD)/gds.stamp
 patch-eco: $(ECO_BUILD)/11_eco_patch.stamp
 route-eco: $(ECO_BUILD)/12_eco_route.stamp
 final-eco: $(ECO_BUILD)/gds.stamp
+
+# FROZEN LIST
+# The except list of the ECO's [frozen] table must name exactly the flops
+# that the patch adds and the start cells that it removes.
+check-eco-frozen: $(ECO_BUILD)/11_eco_patch.stamp
+	@python3 flow/eco/frozen_except.py --record $(ECO_BUILD)/reports/11_eco_patch.txt --cones $(ECO_CONES) \
+	  --config signoff/nbic_top_eco.toml
+
+.PHONY: check-eco-frozen
+
+# PROJECT CHECKS OF THE PATCHED TOP
+# The checks of the released top run again on the patched top, each in a
+# folder of its own, with the patch's netlist, its scan record and its
+# bench.
+ECO_CHECK_VARS = FINAL_NETLIST_top=$(ECO_FINAL).v
+ECO_TB_FILES = $(filter-out %/tb/nbic_tb.sv,$(shell python3 -c 'import json, sys; \
+  print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/nbic_top_eco.json 2>/dev/null))
+$(eval $(call extraction,top_eco,nbic_top_eco))
+
+.PHONY: xcheck-eco scan-top-eco flat-timing-eco check-slvt-eco check-floorplan-top-eco acceptance-eco acceptance-sdf-eco
+xcheck-eco: $(ECO_BUILD)/13_eco_repair.stamp
+	@$(MAKE) --no-print-directory xcheck-top-netlist $(ECO_CHECK_VARS) XCHECK_DIR=build/xcheck_eco
+
+scan-top-eco: $(ECO_BUILD)/13_eco_repair.stamp
+	@$(MAKE) --no-print-directory scan-top $(ECO_CHECK_VARS) SCAN_DIR=build/scancheck_eco \
+	  TOP_STITCH_RECORD=$(ECO_BUILD)/reports/11_eco_patch.txt
+
+flat-timing-eco: $(ECO_BUILD)/13_eco_repair.stamp $(HANDOFF_DIR)/extraction/nbic_top_eco/report.json
+	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=build/scancheck_eco/flat \
+	  FLAT_TOP='$(ECO_FINAL).v $(HANDOFF_DIR)/extraction/nbic_top_eco/parasitics/CORNER.spef' \
+	  FLAT_INPUTS='$(call level_timing_inputs,nbic_tile) $(ECO_FINAL).v $(HANDOFF_DIR)/extraction/nbic_top_eco/report.json'
+
+check-slvt-eco: $(ECO_BUILD)/13_eco_repair.stamp
+	$(call slvt_run,slvt_top_eco,$(ECO_FINAL).def,build/nbic_tile/nbic_tile.lef)
+
+check-floorplan-top-eco: $(ECO_BUILD)/13_eco_repair.stamp
+	@mkdir -p $(ECO_BUILD)/logs
+	@env LEVEL=top DEF=$(ECO_FINAL).def LIMITS=signoff/nbic_top.limits.toml BLOCK_LEFS=$(TOP_TILE_LEF) \
+	  $(OPENROAD_RUN) flow/check_floorplan.tcl > $(ECO_BUILD)/logs/check_floorplan.log 2>&1 || \
+	  { grep '^FAIL' $(ECO_BUILD)/logs/check_floorplan.log; tail -n 5 $(ECO_BUILD)/logs/check_floorplan.log; exit 1; }
+	@tail -n 1 $(ECO_BUILD)/logs/check_floorplan.log
+
+acceptance-eco: $(ECO_BUILD)/13_eco_repair.stamp $(ECO_SRC).stamp
+	@$(MAKE) --no-print-directory acceptance $(ECO_CHECK_VARS) ACCEPTANCE_DIR=build/acceptance_eco \
+	  ACCEPTANCE_TB_FILES='$(ECO_TB_FILES)'
+
+acceptance-sdf-eco: $(ECO_BUILD)/13_eco_repair.stamp $(ECO_SRC).stamp
+	@$(MAKE) --no-print-directory acceptance-sdf $(ECO_CHECK_VARS) ACCEPTANCE_DIR=build/acceptance_eco \
+	  ACCEPTANCE_TB_FILES='$(ECO_TB_FILES)'

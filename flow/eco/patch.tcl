@@ -524,6 +524,34 @@ proc release_start {} {
   }
 }
 
+# Placement's timing passes and repair keep to the patch: start cells and
+# the start nets that the patch left alone are not to be touched, so that
+# the router keeps their wires.
+proc hold_start {on} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start [$inst getName]]} {
+      $inst setDoNotTouch $on
+    }
+  }
+  if {$on} {
+    set ::held_nets {}
+    foreach net [$::block getNets] {
+      if {![dict exists $::touched [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend ::held_nets $net
+      }
+    }
+  } else {
+    foreach net $::held_nets {
+      $net setDoNotTouch 0
+    }
+  }
+}
+
+# Sign-off holds test_mode constant in every mode, so no path from it is
+# timed at speed there.
+set_false_path -setup -from [get_ports test_mode]
+hold_start 1
 lock_start
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0
 detailed_placement
@@ -531,23 +559,8 @@ release_start
 
 # REPAIR
 # Synthesis sized the new cells for ideal wires. Repair sizes and buffers
-# them on their placement, with every start cell kept as it is and where it
-# is, and every start net that the patch left alone kept too. Sign-off holds test_mode constant in every mode, so no path from it is
-# timed at speed there.
-set_false_path -setup -from [get_ports test_mode]
+# them on their placement, with the start held as above.
 lock_start
-foreach inst [$block getInsts] {
-  if {[dict exists $start [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-set kept_nets {}
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend kept_nets $net
-  }
-}
 proc worst_slack {corner delay} {
   set path [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack] 0]
   return [get_property $path slack]
@@ -560,9 +573,7 @@ set patch_repair_options {}
 stage_hook eco/patch
 repair_timing -setup -setup_margin $eco_setup_margin {*}$patch_repair_options
 repair_timing -hold -hold_margin $hold_margin
-foreach net $kept_nets {
-  $net setDoNotTouch 0
-}
+hold_start 0
 dict for {name inst} $added {
   if {[catch {$inst getName}]} {
     dict unset added $name
@@ -571,7 +582,6 @@ dict for {name inst} $added {
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start $name]} {
-    $inst setDoNotTouch 0
     if {[[$inst getMaster] getName] ne [lindex [dict get $start $name] 2]} {
       error "repair resized the start cell $name"
     }
