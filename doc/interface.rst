@@ -136,8 +136,9 @@ offset          name        access  fields (default)
 0x24 + 4 i      COEF_i      RO      [17:0] tile coefficient a, [31] section active
 ==============  ==========  ======  ======================================================
 
-A write to PAIR_CFG is in the register when its write response is given and
-reaches the tile's port register two ``clk`` cycles later.
+A write is in its register in the cycle in which its write response is
+first valid. A write to PAIR_CFG reaches the tile's port register two
+``clk`` cycles later.
 
 SEED_CMD loads, for every pair whose bit is set, the scanner's seeds when
 CTRL.SEED_SRC is 0 and the software seeds when it is 1. The same source is used

@@ -114,7 +114,9 @@ A reset of one domain alone does the following.
   domain keeps running on the defaults it retimes. The power request returns
   to 0 and the sequencer treats that like a write of 0.
 * ``rst_n`` alone in the middle of RAMP returns the sequencer to OFF and
-  clears its ramp count, and no fault is set. POWER_REQ and RAMP_TIMEOUT keep
+  clears its ramp count, and no fault is set. ``rst_n`` also ends a held
+  fault of either kind, while the FAULT bits, in the register domain, keep
+  their values. POWER_REQ and RAMP_TIMEOUT keep
   their values, so a new RAMP with a fresh count begins in the first cycle
   after the reset in which the synchronized rail-good is low.
 * ``reg_rst_n`` alone in the middle of RAMP returns RAMP_TIMEOUT to 255 and
@@ -509,9 +511,11 @@ ends RAMP after ``SEQ_TIMING.RAMP_TIMEOUT`` units of 4,096 ``clk`` cycles
 (5.12 us a unit, 1.31 ms at the default of 255). A value of 0 turns the
 timeout off, which gives the behaviour of release 1.1.
 
-* RAMP's cycles are counted from 1 in its first cycle, by a 12-bit step count
-  and an 8-bit unit count that run only in RAMP and restart at every entry.
-  A unit ends in every 4,096th cycle of RAMP.
+* RAMP's cycles are counted from 1 in its first cycle, which is the first
+  cycle with ``tile_rail_en`` high, since the outputs are registered with the
+  state. A 12-bit step count and an 8-bit unit count run only in RAMP and
+  restart at every entry. A unit ends in every 4,096th cycle of RAMP, and the
+  unit count stops at 255.
 * The timeout expires in the cycle that ends unit n when RAMP_TIMEOUT is not
   0 and n >= RAMP_TIMEOUT, with the field's value in that cycle. With the
   field unchanged since RAMP began, that is RAMP cycle 4,096 x RAMP_TIMEOUT.
@@ -524,7 +528,8 @@ timeout off, which gives the behaviour of release 1.1.
   cleared the power request. STATUS.FAULT_HELD covers both kinds.
 * Each kind reaches ``reg_clk`` as an event of two ``clk`` cycles, so that
   exactly one ``reg_clk`` edge sees it. The event starts in the cycle after
-  the one in which the fault is detected.
+  the one in which the fault is detected. The ``reg_clk`` edge that samples
+  it sets the FAULT bit, and ``irq`` follows one ``reg_clk`` cycle later.
 * A write of RAMP_TIMEOUT during RAMP acts from the next end of a unit. A
   value at or below the units already completed ends RAMP at the end of the
   current unit, a larger value lengthens it, and 0 stops the timeout.
