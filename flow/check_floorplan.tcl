@@ -75,13 +75,16 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      fail "routing layers: net [$net getName] on [[$shape getTechLayer] getName]"
+  $decoder begin [$net getWire]
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      fail "routing layers: net [$net getName] on [$layer getName]"
       break
     }
   }
