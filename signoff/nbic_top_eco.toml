@@ -214,6 +214,16 @@ gds = "build/nbic_tile/10_eco.gds"
 report = "build/signoff/nbic_tile/report.json"
 lib = { slow = "build/nbic_tile/nbic_tile_SS.lib", typical = "build/nbic_tile/nbic_tile_TT.lib", fast = "build/nbic_tile/nbic_tile_FF.lib" }
 
+# The ECO's own targets: at most about 500 cells added and 350 removed
+# (plan, section Release 1.2).
+[[goal]]
+figure = "cells_added"
+max = 500
+
+[[goal]]
+figure = "cells_removed"
+max = 350
+
 [[allow]]
 what = "constant_output"
 names = ["s_axil_bresp", "s_axil_rresp"]
