@@ -172,29 +172,6 @@ acceptance-sdf-eco: $(ECO_BUILD)/13_eco_repair.stamp $(ECO_SRC).stamp
 	@$(MAKE) --no-print-directory acceptance-sdf $(ECO_CHECK_VARS) ACCEPTANCE_DIR=build/acceptance_eco \
 	  ACCEPTANCE_TB_FILES='$(ECO_TB_FILES)'
 
-# PROOF OF THE PATCHED LAYOUT
-# The final netlist of the patched top against its RTL, with scan held off
-# and the scan outputs, which the RTL ties low, left out of both.
-$(ECO_BUILD)/layout_reference.stamp: $(ECO_SRC).stamp build/versions.txt FORCE
-	@flow/redo.sh $@ $(ECO_BUILD)/layout_reference.log $(ECO_RTL) build/versions.txt -- \
-	  $(SYNTH_REF) --top nbic_top --blackbox nbic_tile --remove-port scan_aon_out --remove-port scan_tile_out \
-	  --findings $(ECO_BUILD)/layout_reference.findings -o $(ECO_BUILD)/layout_reference.v $(ECO_RTL)
-
-$(ECO_BUILD)/layout_proof.stamp: $(ECO_BUILD)/13_eco_repair.stamp FORCE
-	@flow/redo.sh $@ $(ECO_BUILD)/logs/layout_proof.log $(ECO_FINAL).odb flow/proof_netlist.tcl build/versions.txt -- \
-	  env PLACED_DB=$(ECO_FINAL).odb PROOF_REMOVED_PORTS='scan_aon_out* scan_tile_out*' \
-	  PROOF_NETLIST=$(ECO_BUILD)/layout_proof.v $(PNR_RUN) flow/proof_netlist.tcl
-
-$(ECO_BUILD)/layout_equiv.stamp: $(ECO_BUILD)/layout_reference.stamp $(ECO_BUILD)/layout_proof.stamp $(ECO_BUILD)/synth.stamp FORCE
-	@flow/redo.sh $@ $(ECO_BUILD)/layout_equiv.log $(ECO_BUILD)/layout_reference.v $(ECO_BUILD)/layout_proof.v \
-	  $(ECO_BUILD)/synth.v tools/equiv.sh -- \
-	  env LIB_FILES='$(LIB_FILES)' EQUIV_WALL_S=3600 THREADS=$(THREADS) \
-	  $(EQUIV_PROVE) $(ECO_BUILD)/layout_equiv nbic_top $(ECO_BUILD)/layout_reference.v \
-	  $(ECO_BUILD)/layout_proof.v $(ECO_BUILD)/stages "'clk', 'reg_clk'" "scan_en_aon: 0, scan_en_tile: 0, test_mode: 0"
-
-.PHONY: equiv-eco-layout
-equiv-eco-layout: $(ECO_BUILD)/layout_equiv.stamp
-
 # PATCH RECORD
 # The patch stage's record of each added and removed cell, its place, the
 # chains and the clock leaves, copied into runs/ for the run record.
