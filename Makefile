@@ -183,11 +183,12 @@ ci:
 # Both levels' sign-off runs and every project check on the final
 # databases and netlists. Each runs even when an earlier one failed, and the
 # results are counted in build/signoff_summary.txt.
-SIGNOFF_CHECKS := signoff-tile signoff-top xcheck scan-tile scan-top flat-timing check-slvt \
-  check-floorplan-tile check-floorplan-top acceptance
+SIGNOFF_CHECKS := signoff-tile signoff-top signoff-top-eco xcheck scan-tile scan-top flat-timing check-slvt \
+  check-floorplan-tile check-floorplan-top acceptance check-eco-frozen xcheck-eco scan-top-eco flat-timing-eco \
+  check-slvt-eco check-floorplan-top-eco acceptance-eco
 SIGNOFF_LOG_DIR := build/signoff_checks
 
-.PHONY: signoff-tile signoff-top
+.PHONY: signoff-tile signoff-top signoff-top-eco
 # Only SIGNOFF PASS passes.
 signoff-tile: final-tile $(TILE_VIEWS)
 	set -o pipefail; signoff run signoff/nbic_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_tile.log; \
@@ -198,6 +199,12 @@ signoff-top: final-top $(TILE_VIEWS)
 	set -o pipefail; signoff run signoff/nbic_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_top.log; \
 	  status=$$?; git describe --always --dirty > build/signoff/nbic_top/commit.txt; exit $$status
 	@grep -q '^SIGNOFF PASS' build/signoff_top.log
+
+# Release 1.2's top, the ECO of the released one.
+signoff-top-eco: final-eco $(TILE_VIEWS)
+	set -o pipefail; signoff run signoff/nbic_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_top_eco.log; \
+	  status=$$?; git describe --always --dirty > build/signoff/nbic_top_eco/commit.txt; exit $$status
+	@grep -q '^SIGNOFF PASS' build/signoff_top_eco.log
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOG_DIR)
@@ -211,7 +218,8 @@ signoff:
 	    echo "FAIL $$check, log in $(SIGNOFF_LOG_DIR)/$$check.log" | tee -a build/signoff_summary.txt; \
 	  fi; \
 	done
-	@grep -h '^SIGNOFF ' $(SIGNOFF_LOG_DIR)/signoff-tile.log $(SIGNOFF_LOG_DIR)/signoff-top.log || true
+	@grep -h '^SIGNOFF ' $(SIGNOFF_LOG_DIR)/signoff-tile.log $(SIGNOFF_LOG_DIR)/signoff-top.log \
+	  $(SIGNOFF_LOG_DIR)/signoff-top-eco.log || true
 	@echo "$$(grep -c '^PASS' build/signoff_summary.txt) passed, $$(grep -c '^FAIL' build/signoff_summary.txt) failed"
 	@! grep -q '^FAIL' build/signoff_summary.txt
 

@@ -33,20 +33,23 @@ Synthesis gives 23,293 tile cells and 21,680 of the top's own. Placement,
 the clock tree and repair then add cells of their own. The table counts the
 final databases by the step that placed each cell (``make cell-growth``),
 taps apart: release 1.0 (tile-route-5 and top-route-18 in
-``runs/runs.csv``) and release 1.1 (tile-route-6 and top-route-19).
+``runs/runs.csv``), release 1.1 (tile-route-6 and top-route-19) and release
+1.2, whose tile is release 1.1's and whose top is the ECO top-eco-2. The
+ECO's cells count as synthesis, since they are taken from it, and its
+repair buffers with the flow's.
 
-==================  ===========  ===========  ===========  ===========
-kind                tile 1.0     tile 1.1     top 1.0      top 1.1
-==================  ===========  ===========  ===========  ===========
-from synthesis      23,143       23,258       21,668       21,668
-port buffers        178          178          267          268
-clock tree          409          280          438          343
-hold buffers        882          127          2,845        260
-repeaters           2            319          1,295        3,904
-timing repair       1,085        177          6,223        2,138
-placed cells        25,699       24,339       32,736       28,581
-taps                1,088        1,088        1,531        1,531
-==================  ===========  ===========  ===========  ===========
+==================  ===========  ===========  ===========  ===========  ===========
+kind                tile 1.0     tile 1.1     top 1.0      top 1.1      top 1.2
+==================  ===========  ===========  ===========  ===========  ===========
+from synthesis      23,143       23,258       21,668       21,668       21,906
+port buffers        178          178          267          268          268
+clock tree          409          280          438          343          343
+hold buffers        882          127          2,845        260          278
+repeaters           2            319          1,295        3,904        3,899
+timing repair       1,085        177          6,223        2,138        2,142
+placed cells        25,699       24,339       32,736       28,581       28,836
+taps                1,088        1,088        1,531        1,531        1,531
+==================  ===========  ===========  ===========  ===========  ===========
 
 In release 1.0 most hold buffers guarded short paths that the clock tree's
 skew left: in the tile the scan paths between registers of different
@@ -844,6 +847,33 @@ The exceptions in the constraints are:
   there; sign-off's slack check, with the modes' own constraints, is what
   shows the rest met. This is no exception in the constraints that sign-off
   reads (``runs/top-route-4.rst``).
+
+Release 1.2
+-----------
+
+Release 1.2 adds the ramp timeout to the top as a functional ECO of release
+1.1's layout. As the statement of work asks of an ECO, ``rtl/``, the bench
+and the flow of the released design stay as they are, so ``make`` still
+builds release 1.1's top, and the change stands as patches in ``eco/`` that
+``make eco-src`` applies to a copy. The patched top has its own sign-off
+configuration, ``signoff/nbic_top_eco.toml``, with the top's limits, a
+``[frozen]`` table against release 1.1's repaired top and goals of its own.
+
+* The patched RTL is synthesized with the released top's settings and
+  proved equal to the patched RTL (``make equiv-eco``).
+* ``flow/eco/cones.tcl`` takes from that synthesis the fan-in cones of the
+  new registers and of the sequencer's and ``irq_q``, whose next state the
+  patch rewrites. The read data takes its new fields at the flops' inputs
+  instead, since its cones would bring the whole read multiplexer.
+* ``flow/eco/patch.tcl`` joins them to the start, sweeps the dead start
+  logic, stitches the new flops into always-on chains of their clock, hangs
+  them on leaf nets of their clock's tree and places and repairs the new
+  cells inside the spine's group with every start cell locked and every
+  untouched start net held.
+* ``flow/eco/route.tcl`` routes in detail, and release 1.1's repair stage
+  then runs on sign-off's parasitics over every endpoint.
+
+The record of the patch is ``runs/eco-2.rst``. The tile does not change.
 
 RTL freeze
 ----------

@@ -181,3 +181,37 @@ eco-record: $(ECO_BUILD)/11_eco_patch.stamp
 	@wc -l runs/eco-2-patch.txt
 
 .PHONY: eco-record
+
+# HAND-OFF OF THE RELEASED TOP
+# Release 1.2 hands off the patched top in build/handoff/nbic_top_eco, with
+# the module's own name, nbic_top, on its layout, netlist and views, and
+# its constraints and drop maps under the ECO's name.
+$(ECO_BUILD)/abstract_%.stamp: $(ECO_BUILD)/13_eco_repair.stamp FORCE
+	@flow/redo.sh $@ $(ECO_BUILD)/logs/abstract_$*.log $(ECO_FINAL).odb flow/common/abstract.tcl $(ECO_INPUTS) -- \
+	  env $(PNR_ENV_top_eco) ABSTRACT_INPUT=13_eco_repair CORNER=$* NBIC_NO_DRIVERS=1 $(PNR_RUN) flow/common/abstract.tcl
+
+ECO_IR_IMAGES := doc/images/ir_nbic_top_eco_VDD_TILE.png doc/images/ir_nbic_top_eco_VDD.png doc/images/ir_nbic_top_eco_VSS.png
+
+doc/images/ir_nbic_top_eco_%.png: flow/ir_map.py $(TOP_TILE_LEF) FORCE
+	@test -f $(IR_DIR)/nbic_top_eco/report.json || { echo "no sign-off run in $(IR_DIR)/nbic_top_eco: make signoff first"; exit 1; }
+	$(PYTHON_EXE) flow/ir_map.py $(IR_DIR)/nbic_top_eco $* $@ --block-lef $(TOP_TILE_LEF)
+
+$(eval $(call handoff_constraints,nbic_top_eco,$(ECO_FINAL),$(TOP_SDC),$(HANDOFF_MODES_nbic_top),$(TOP_TILE_LEF),build/nbic_tile/nbic_tile_CORNER.lib))
+
+HANDOFF_ECO := $(HANDOFF_DIR)/nbic_top_eco
+
+.PHONY: handoff-top-eco ir-maps-eco
+ir-maps-eco: $(ECO_IR_IMAGES)
+
+handoff-top-eco: $(ECO_FINAL).gds $(ECO_FINAL).v $(foreach corner,$(HANDOFF_CORNERS),$(ECO_BUILD)/abstract_$(corner).stamp) \
+  $(HANDOFF_DIR)/extraction/nbic_top_eco/report.json $(HANDOFF_DIR)/constraints/nbic_top_eco/sdc.stamp $(ECO_IR_IMAGES)
+	rm -rf $(HANDOFF_ECO)
+	mkdir -p $(HANDOFF_ECO)
+	cp $(ECO_FINAL).gds $(HANDOFF_ECO)/nbic_top.gds
+	cp $(ECO_FINAL).v $(HANDOFF_ECO)/nbic_top.v
+	cp $(ECO_BUILD)/nbic_top.lef $(HANDOFF_ECO)/nbic_top.lef
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(ECO_BUILD)/nbic_top_$$corner.lib $(HANDOFF_ECO)/nbic_top_$$corner.lib && \
+	  cp $(HANDOFF_DIR)/extraction/nbic_top_eco/parasitics/$$corner.spef $(HANDOFF_ECO)/nbic_top_$$corner.spef || exit 1; \
+	done
+	cp flow/upf/nbic_top.upf $(HANDOFF_DIR)/constraints/nbic_top_eco/sdc/* $(ECO_IR_IMAGES) $(HANDOFF_ECO)/

@@ -181,4 +181,6 @@ handoff-tile: $(HANDOFF_INPUTS_tile)
 handoff-top: $(HANDOFF_INPUTS_top)
 	$(call handoff_level,nbic_top,$(FINAL_STAGE_top))
 
-handoff: handoff-tile handoff-top
+# Release 1.2 hands off the patched top (flow/eco.mk); handoff-top keeps
+# release 1.1's.
+handoff: handoff-tile handoff-top-eco
