@@ -284,19 +284,23 @@ section 3.5). A pattern runs as follows.
 Interrupt
 ~~~~~~~~~
 
-``irq`` is an active-high level on ``reg_clk``, set by a rail fault while
-``CTRL.IRQ_EN`` is set. Writing 1 to ``FAULT.RAIL_FAULT`` clears it.
+``irq`` is an active-high level on ``reg_clk``, set by a rail fault or a
+ramp timeout while ``CTRL.IRQ_EN`` is set. Writing 1 to the FAULT bits that
+are set clears it.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels to
-``build/handoff/<level>/``, with ``<level>`` one of ``nbic_top`` and
-``nbic_tile``. They come from each level's final database, the one after
-the repair against sign-off's parasitics (``10_eco`` at both levels). The
-target is a sequence of copies and view writers, and it builds what is
-missing first. ``make handoff-tile`` and ``make handoff-top`` write one level
-each.
+``make handoff`` writes the views of release 1.2 to ``build/handoff/``:
+the tile's in ``nbic_tile/`` and the patched top's in ``nbic_top_eco/``.
+They come from each level's final database, the one after the repair
+against sign-off's parasitics (``10_eco`` of the tile, ``13_eco_repair`` of
+the patched top). The patched top's layout, netlist, abstract, timing views
+and parasitics carry the module's name, ``nbic_top``, and its constraints
+and drop maps the name ``nbic_top_eco``. The target is a sequence of copies
+and view writers, and it builds what is missing first. ``make handoff-tile``
+and ``make handoff-top-eco`` write one level each, and ``make handoff-top``
+writes release 1.1's top to ``nbic_top/``.
 
 ================  ================================================  ==============================================
 view              file                                              contents

@@ -39,3 +39,5 @@ top-trial-d,e894a55+flow,nbic_top,global route,14.1,,6.9,0,,4573.1,31011,"tile o
 top-trial-e,e894a55+flow,nbic_top,global route,23.3,,5.8,0,,4400.4,28907,"tile clock pins on a trunk of their own; 368 hold buffers; 138 tracks over 115%"
 top-trial-f,0487306+flow,nbic_top,global route,39.1,,0.0,0,,4391.7,27502,"top-route-19's flow with repair cells joining the spine's cell group; 3,789 tracks over 115%; detailed routing stopped at 4,484 violations in its fifth pass; withdrawn (runs/recovery-3.rst)"
 top-route-19,1a7eeb5,nbic_top,repair stage,71.3,,4.7,0,0,4440.7,28581,"tile clock pins on a trunk of their own, always-on chains along the tree, no buffering inside global placement, a buffer at tile_rail_en; figures are sign-off's (runs/signoff-top-3.rst); 260 hold buffers; port registers within 16.7 ps of the mean; drop 1.04% VDD, 0.64% VSS, 0.56% VDD_TILE; 67.40 mW with the tiles; flat timing +49.6 ps setup at SS, +4.6 ps hold at FF in every mode"
+top-eco-1,a8be6f6,nbic_top_eco,repair stage,42.2,,4.6,0,0,,28837,"release 1.2's ramp timeout as an ECO of top-route-19: 364 cells added, 108 removed; placement's timing passes rebuilt the wires of 838 nets and the incremental route rerouted 1,314; sign-off electrical failed on max_length28270/A, 0.329 ns of slew against 0.32; frozen passed but for the except list; figures are partial sign-off runs' (runs/eco-2.rst)"
+top-eco-2,44d6877,nbic_top_eco,repair stage,48.5,,4.8,0,0,,28836,"start cells and untouched start nets held through the patch's placement and repair: 363 cells added, 108 removed, none moved or resized, 483 nets rerouted, no repair after the route; flat timing +36.2 ps setup at SS, +4.3 ps hold at FF in every mode; whole sign-off run in runs/signoff-top-eco-1.rst"

@@ -1,0 +1,210 @@
+Release 1.2: the ramp timeout as a functional ECO of the top
+=============================================================
+
+The ramp timeout (``doc/plan.rst``, section *Power sequencer*, *Ramp
+timeout*) was applied to release 1.1's top as a patch of its repaired
+database, not by a new layout. The tile is release 1.1's. This record
+describes the patch, the three runs that led to it and the figures of the
+final layout, top-eco-2.
+
+The start
+---------
+
+The start is release 1.1's top after its repair stage (top-route-19), built
+by the released flow from ``rtl/`` as frozen: ``make`` builds it in
+``build/nbic_top`` exactly as in release 1.1, and ``flow/eco.mk`` copies its
+database, DEF and SPEF to ``build/nbic_top_eco/10_start``. The RTL and bench
+changes stand as patches in ``eco/`` (``ramp_timeout_rtl.patch``,
+``ramp_timeout_tb.patch``), which ``make eco-src`` applies to a copy of
+``rtl/``, ``tb/`` and ``model/``, and the patched top has its own sign-off
+configuration, ``signoff/nbic_top_eco.toml``, with the top's limits, a
+``[frozen]`` table against the start and goals of its own.
+
+Synthesis and proof
+-------------------
+
+The patched RTL was synthesized with the released top's settings: 21,797
+cells and 5,509 flops, against 21,680 and 5,474. The flops differ by 36
+added (``u_sequencer.ramp_step_q``, ``ramp_units_q``, ``timeout_first_q``
+and ``timeout_event_q``, ``u_regs.ramp_timeout_q``, ``ramp_fault_q``, and
+``wr_data_q[23:19]``, which the new field reads) and one removed
+(``u_sequencer.rail_low_seen_q``, which the new exit from OFF replaces).
+eqcheck proves the netlist equal to the patched RTL (``make equiv-eco``,
+verdict EQUIVALENT, about a minute).
+
+The patch
+---------
+
+``flow/eco/cones.tcl`` reads the new synthesis and follows the data input
+of every new register, and of every register whose next state the patch
+rewrites (each of the sequencer's, and ``irq_q``), back to registers, ports
+and tile pins: 56 registers, 278 cells and 96 boundary nets. The read data
+is not copied so. Bits 1 and 16 to 23 of ``rdata_q`` would bring the whole
+read multiplexer (review E2); since the start's multiplexer gives 0 in those
+bits at FAULT and SEQ_TIMING, ``flow/eco/patch.tcl`` ORs each new field in
+at the flop's input, behind a decode of the read index, the pending read
+and the register-domain reset (29 cells).
+
+In ``flow/eco/patch.tcl`` the new flops are scan flops of the same drive
+and flavor. Each takes the clock leaf net and the scan enable of the
+nearest ungated flop of its own module: the 22 new clk flops join
+``clknet_leaf_96_clk`` and the 14 reg_clk flops four reg_clk leaves. The
+new flops of each module join one always-on chain of their clock, in order
+of place, ahead of the nearest existing flop:
+
+=====  =======  ==================================  ======  ======
+chain  clock    joined ahead of                     before  after
+=====  =======  ==================================  ======  ======
+0      clk      ``u_sequencer.tile_reset_q``        1,582   1,603
+3      reg_clk  ``u_regs.sw_a_q[6][0][15]``         713     727
+=====  =======  ==================================  ======  ======
+
+Chain 0 also loses ``rail_low_seen_q``, whose next stage takes the chain
+from its scan input. The old cones' logic that then drove nothing was swept
+back to their registers: 107 cells and the one flop.
+
+Every new cell joins the spine's cell group before each legalization, with
+every start cell locked (review E3). The cells start at the mean place of
+their neighbours, and timing-driven global placement then moves the new
+cells alone. Repair sizes and buffers them with every start cell and every
+start net that the patch left alone held untouched, and the incremental
+global route reroutes the nets whose pins changed. Each new cell and its
+place is listed in ``runs/eco-2-patch.txt``, the patch stage's record.
+
+==================================  ===============================
+kind                                count
+==================================  ===============================
+cells added                         363
+flops among them                    36
+taken from the new synthesis        276
+read data join                      29
+setup repair buffers                4
+hold buffers                        18
+start cells removed                 108
+start cells moved or resized        0
+nets routed again                   483 in the incremental route, 740
+                                    in sign-off's count
+==================================  ===============================
+
+After the detailed route (no marker), the release 1.1 repair stage
+(``flow/common/eco.tcl``, margins unchanged) ran on sign-off's parasitics
+of the routed patch over every endpoint (review E4). It found setup at
++36.2 ps and hold at +6.9 ps and changed no cell.
+
+Runs
+----
+
+top-eco-1 placed each new cell at the mean place of its neighbours and
+repaired with the release 1.1 repair settings. The cone that decides the
+sequencer's next state spread over 60 um between the register file and
+``clamp_q`` and missed setup by 839 ps on global routes, and repair with
+the release 1.1 area setting gave up; its repair also moved start cells by
+a site as it legalized buffers. Timing-driven global placement of the new
+cells, repair without cell moves and every start cell locked brought the
+patch to +6.8 ps before the route. Sign-off then passed setup (+42.2 ps) and
+hold (+4.6 ps), but ``electrical`` failed on one pin,
+``max_length28270/A`` at 0.329 ns of slew against 0.32: the repair passes
+inside timing-driven placement had removed the wires of 838 nets, start
+nets among them, the incremental route rerouted 1,314 nets, and a start net
+across the die came back longer.
+
+top-eco-2 holds every start cell and every start net that the patch left
+alone untouched through placement and repair. The incremental route
+reroutes 483 nets, and the repair stage after the route changes nothing.
+
+Timing and checks
+-----------------
+
+=================================  ==============  ==============  ==============
+figure                             release 1.1     top-eco-1       top-eco-2
+=================================  ==============  ==============  ==============
+setup at SS, sign-off              +71.3 ps        +42.2 ps        +48.5 ps
+hold at FF, sign-off               +4.7 ps         +4.6 ps         +4.8 ps
+port registers from the mean       16.7 ps         16.8 ps         16.7 ps
+electrical                         pass            1 slew miss     pass
+frozen                             N/A             placement and   pass (7 of 7)
+                                                   clock tree
+                                                   before except
+flat timing, setup at SS           +49.6 ps                        +36.2 ps
+flat timing, hold at FF            +4.6 ps                         +4.3 ps
+placed cells                       28,581          28,837          28,836
+=================================  ==============  ==============  ==============
+
+The top-eco-2 figures are those of its whole recorded run
+(``runs/signoff-top-eco-1.rst``) and of ``make flat-timing-eco``; those of
+top-eco-1 come from partial sign-off runs (``--only
+equiv,rtl,frozen,slack,clocks,electrical``). The new worst
+setup path is the patched one from ``u_regs.reset_cycles_q`` through the
+sequencer's compare into ``u_sequencer.tile_reset_q``, which crosses from
+reg_clk, whose tree is six stages later at its root, to clk.
+
+On the patched layout the project's checks pass: the scan shift through all
+20 chains with the patch's chain lengths, the reset X-check of the top's
+netlist, the SLVT share (4.7%), the floorplan check (its routed-wire layer
+test was mended to read the wires by the wire decoder, and fails on the
+layout with the top layer set to M5, as it must), the power-cycle acceptance
+at zero delay, and ``make check-eco-frozen``, which holds the ``except``
+list to the patch record and failed on an empty list, as it must.
+
+Bench
+-----
+
+``eco/ramp_timeout_tb.patch`` adds the run ``ramp_timeout``, 20 directed
+cases written from the specification and listed in
+``doc/design_review.rst``, *Release 1.2*, with traffic on all eight pairs
+checked against the bypass at its fixed latency throughout. It takes
+121,995 cycles. On release 1.1's RTL 14 of the 20 cases fail, and each of
+the other six failed once with a wrong expectation or stimulus. Sign-off's
+mutants drew none in the new logic, so 13 mutants of it were made by hand
+and run against the bench, and ``ramp_timeout`` caught all 13. The one that
+survived at first, a clear of FAULT.RAMP_TIMEOUT winning over a timeout
+event in the same ``reg_clk`` cycle, led to the case ``clear_at_event``.
+
+====  ==============================================================
+id    change
+====  ==============================================================
+M01   the timeout compares the units done without the current one
+M02   a RAMP_TIMEOUT of 0 no longer turns the timeout off
+M03   the timeout ignores rail-good
+M04   the ramp count does not restart outside RAMP
+M05   the timeout event lasts one cycle
+M06   a timeout does not hold the fault
+M07   OFF is left with rail-good high (review E1)
+M08   a clear of RAMP_TIMEOUT wins over a new event
+M09   FAULT bit 0 clears RAMP_TIMEOUT
+M10   ``irq`` ignores RAMP_TIMEOUT
+M11   RAMP_TIMEOUT resets to 1
+M12   a unit ends one cycle early
+M13   the first stage of the timeout event never sets
+====  ==============================================================
+
+Equivalence
+-----------
+
+Sign-off's ``rtl`` check compares the patched layout with the patched RTL
+and passes (7 of 7, with 124 of 17,494 points resting on random cycles).
+Its ``equiv`` check, against the new synthesis, reports 5,494 of 5,509
+registers as differing, with no counterexample. Its ABC step had written
+nothing, and the same ABC command on its miter had not ended after 300 s by
+hand. With ``patience = 4`` the step ended after about 24 minutes, wrote no
+counterexample and left all 5,485 outputs of the 8,316-gate miter neither
+proved nor refuted, and the check reported the same registers. Run against release 1.1's unpatched layout, it reports 5,459. With
+release 1.1's synthesis as the netlist it passes on that layout in 91 s. The
+likely cause, not confirmed, is that the new synthesis maps unchanged logic,
+the FFT's among it, into other cells, so that the check has to prove those
+cones afresh. eqcheck, pairing the two syntheses register by register,
+finds 21 registers that differ and leaves 18 undecided; the 16 that it
+lists are all read data bits and sequencer registers that the patch
+rewrites. The check stands in ``signoff/pending`` as a tool
+row, with ``make equiv-eco`` and the ``rtl`` check standing in.
+
+An eqcheck proof of the patched layout against the patched RTL was tried
+and withdrawn: in replace mode the top's scan-enable pipeline register
+powers up free and shifts every chain in the first cycle, and the proof
+ended NOT-EQUIVALENT at frame 2 with rst_n and reg_rst_n held for 8 cycles.
+
+Not run here
+------------
+
+The release run, with ``--release`` on a clean checkout, was not made for
+release 1.2.
