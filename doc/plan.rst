@@ -725,7 +725,12 @@ sign-off run and the commit that made it. The tile's own grid drops
 sign-off run (tile-route-6; 0.129% and 0.132% in release 1.0), within its
 share of 0.3%. With M5 straps at 5.4 um it dropped 1.91 mV (0.304%) at a
 clock leaf buffer, so the tile's M5 straps stand at 2.7 um. The top's three
-maps come from its whole sign-off run on top-route-19.
+maps come from its whole sign-off run on top-route-19. Release 1.2's
+patched top (top-eco-2, ``runs/signoff-top-eco-1.rst``) draws 67.43 mW with
+the tiles and drops 6.58 mV (1.045%) on ``VDD``, 4.02 mV (0.638%) on
+``VSS`` and 3.55 mV (0.563%) on ``VDD_TILE``, at the same worst points; its
+maps are ``images/ir_nbic_top_eco_VDD.png``, ``_VSS.png`` and
+``_VDD_TILE.png`` and stand in its hand-off folder.
 
 .. figure:: images/ir_nbic_tile_VDD.png
    :width: 70%
