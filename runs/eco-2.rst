@@ -143,7 +143,10 @@ On the patched layout the project's checks pass: the scan shift through all
 netlist, the SLVT share (4.7%), the floorplan check (its routed-wire layer
 test was mended to read the wires by the wire decoder, and fails on the
 layout with the top layer set to M5, as it must), the power-cycle acceptance
-at zero delay, and ``make check-eco-frozen``, which holds the ``except``
+at zero delay and with routed delays at SS (``make acceptance-eco
+acceptance-sdf-eco``: no unknown at an always-on flop or output, the bypass
+at its latency, every notch back within 7,680 cycles; the delayed run took
+95 minutes), and ``make check-eco-frozen``, which holds the ``except``
 list to the patch record and failed on an empty list, as it must.
 
 Bench
