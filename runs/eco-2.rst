@@ -149,6 +149,18 @@ at its latency, every notch back within 7,680 cycles; the delayed run took
 95 minutes), and ``make check-eco-frozen``, which holds the ``except``
 list to the patch record and failed on an empty list, as it must.
 
+Hand-off
+--------
+
+``make handoff-top-eco`` wrote the patched top's views to
+``build/handoff/nbic_top_eco`` (layout, netlist, abstract, three Liberty
+views and SPEF files under the name ``nbic_top``, the constraints with
+their reference pins, the UPF and the drop maps), and ``make
+handoff-check-nbic_top_eco`` found each of the four modes at SS, read from
+that folder without the sign-off installation, equal to the flow's SDC in
+its constraint lines and in the slack at all 452 ports, with no file read
+from outside the folder.
+
 Bench
 -----
 

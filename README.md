@@ -72,9 +72,11 @@ structure and the scan-data exception with its assertion
 (`runs/recovery-1.rst` to `runs/recovery-4.rst`), the project's own checks
 on the final databases of both tops (scan shift with launch-off-shift
 capture, four-state reset check, flat timing, SLVT share, floorplan checks,
-power-cycle acceptance), hand-off views whose constraints read nothing
-outside the hand-off folder (`make handoff`, `make handoff-check`), IR maps
-and the integration notes (`doc/integration.rst`).
+power-cycle acceptance), hand-off views of the tile and of release 1.2's
+top whose constraints read nothing outside the hand-off folder (`make
+handoff`; `make handoff-check` passed on the tile's three modes and the
+patched top's four at SS), IR maps and the integration notes
+(`doc/integration.rst`).
 
 Open:
 
