@@ -4,7 +4,7 @@ Release 1.2: the ramp timeout as a functional ECO of the top
 The ramp timeout (``doc/plan.rst``, section *Power sequencer*, *Ramp
 timeout*) was applied to release 1.1's top as a patch of its repaired
 database, not by a new layout. The tile is release 1.1's. This record
-describes the patch, the three runs that led to it and the figures of the
+describes the patch, the runs that led to it and the figures of the
 final layout, top-eco-2.
 
 The start
@@ -134,9 +134,10 @@ The top-eco-2 figures are those of its whole recorded run
 (``runs/signoff-top-eco-1.rst``) and of ``make flat-timing-eco``; those of
 top-eco-1 come from partial sign-off runs (``--only
 equiv,rtl,frozen,slack,clocks,electrical``). The new worst
-setup path is the patched one from ``u_regs.reset_cycles_q`` through the
-sequencer's compare into ``u_sequencer.tile_reset_q``, which crosses from
-reg_clk, whose tree is six stages later at its root, to clk.
+setup path, at +48.5 ps in sign-off's func mode at SS, is the patched one
+from ``u_regs.fill_cycles_q[3]`` through the sequencer's compare into
+``u_sequencer.clamp_q``, which crosses from reg_clk, whose tree is six
+stages later at its root, to clk.
 
 On the patched layout the project's checks pass: the scan shift through all
 20 chains with the patch's chain lengths, the reset X-check of the top's

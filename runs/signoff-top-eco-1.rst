@@ -76,8 +76,9 @@ cells moved, nets rerouted         N/A                 0, 740
 DRC beyond a stock block's         none                none
 =================================  ==================  ==================
 
-The setup slack is that of the patch's path from ``u_regs.reset_cycles_q``
-on reg_clk through the sequencer's compare into its registers on clk. The
+The setup slack is that of the patch's path from
+``u_regs.fill_cycles_q[3]`` on reg_clk through the sequencer's compare into
+``u_sequencer.clamp_q`` on clk. The
 two surviving mutants are release 1.1's, 6 and 21, which no port shows. No
 mutant was drawn in the new logic; the bench's ``ramp_timeout`` run caught
 13 mutants of it made by hand (``runs/eco-2.rst``, *Bench*).
