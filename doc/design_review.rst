@@ -246,9 +246,9 @@ runs one alone.
        in each cycle around the event.
      - bench ``ramp_timeout``, cases ``rst_event_before``,
        ``rst_event_edge``, ``rst_event_no_edge``, ``rst_event_after``,
-       ``rst_fault_edge`` and ``rst_fault_no_edge``: FAULT and ``irq`` at
-       both ``reg_clk`` phases, and a register read in the first cycle after
-       the reset
+       ``rst_fault_before``, ``rst_fault_edge``, ``rst_fault_no_edge`` and
+       ``rst_fault_after``: FAULT and ``irq`` at both ``reg_clk`` phases,
+       and a register read in the first cycle after the reset
 
 The run's other cases check the plan's outcomes directly (section *Power
 sequencer*, *Ramp timeout*, and section *Clocks and resets*). Every case
@@ -286,3 +286,8 @@ at the fixed latency.
      - ``reg_rst_n`` alone in RAMP: defaults, the count kept, a timeout
        whose hold ends at once, or a late rail that runs through ON
        straight to DRAIN
+   * - ``reg_rst_event``
+     - a timeout event taken by the ``reg_clk`` edge at which the
+       synchronized ``reg_rst_n`` first acts, the third edge after the pin
+       falls: ``tile_rail_en`` low after the timeout, FAULT 0 in the first
+       access after the reset, and ``irq`` low throughout

@@ -79,7 +79,7 @@ diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
  
        // Address and data on separate cycles, slow response ready
        begin
-@@ -1695,6 +1736,593 @@
+@@ -1695,6 +1736,639 @@
        expect_reg(reg_coef(3, 0), {1'b1, 13'h0, 18'(seed_of_quarter(44))}, "COEF after SEED_CMD");
      endtask
  
@@ -509,11 +509,13 @@ diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
 +      wait_cycles(8);
 +    endtask
 +
-+    // The same for a rail fault in ON, rst_n first seen low in E.
-+    task rst_fault_case(input bit edge_ends_e, input string what);
++    // The same for a rail fault in ON, rst_n first seen low in cycle E + offset.
++    task rst_fault_case(input int offset, input bit edge_ends_e, input string what);
 +      longint      ramp_start;
 +      longint      low_cycle;
++      longint      event_edge;
 +      longint      irq_before;
++      bit          expect_set;
 +      logic [31:0] value;
 +      write_reg(REG_SEQ_TIMING, ramp_timing(1));
 +      start_ramp(what, ramp_start);
@@ -528,22 +530,24 @@ diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
 +      rail_low_at      = low_cycle;
 +      rail_high_at     = low_cycle + 8;
 +      rst_pulse_cycles = 20;
-+      rst_pulse_at     = low_cycle + 1;
++      rst_pulse_at     = low_cycle + 1 + offset;
 +      wait_until(rst_pulse_at + rst_pulse_cycles + 1);
 +
 +      read_reg(REG_FAULT, value);
-+      $display("%s: E is cycle %0d, a reg_clk edge ends it: %0d, FAULT 0x%08h", what, low_cycle + 3,
-+               reg_edge_ends(low_cycle + 3), value);
-+      if (value !== (edge_ends_e ? FAULT_RAIL : 32'h0))
-+        fail($sformatf("%s: FAULT 0x%08h after rst_n from cycle E, expected 0x%08h", what, value,
-+                       edge_ends_e ? FAULT_RAIL : 32'h0));
++      expect_set = offset > 0 || (offset == 0 && edge_ends_e);
++      $display("%s: E is cycle %0d, a reg_clk edge ends it: %0d, rst_n seen low from %0d, FAULT 0x%08h",
++               what, low_cycle + 3, reg_edge_ends(low_cycle + 3), low_cycle + 3 + offset, value);
++      if (value !== (expect_set ? FAULT_RAIL : 32'h0))
++        fail($sformatf("%s: FAULT 0x%08h after rst_n from cycle E%s%0d, expected 0x%08h", what,
++                       value, offset < 0 ? "" : "+", offset, expect_set ? FAULT_RAIL : 32'h0));
 +      if (rail_en_fall_cycle != low_cycle + 3)
 +        fail($sformatf("%s: tile_rail_en fell in cycle %0d, expected %0d", what,
 +                       rail_en_fall_cycle, low_cycle + 3));
-+      if (edge_ends_e && irq_rise_cycle != low_cycle + 6)
++      event_edge = reg_edge_ends(low_cycle + 3) ? low_cycle + 4 : low_cycle + 5;
++      if (expect_set && irq_rise_cycle != event_edge + 2)
 +        fail($sformatf("%s: irq last rose in cycle %0d, expected %0d", what, irq_rise_cycle,
-+                       low_cycle + 6));
-+      if (!edge_ends_e && irq_rise_cycle != irq_before)
++                       event_edge + 2));
++      if (!expect_set && irq_rise_cycle != irq_before)
 +        fail($sformatf("%s: irq rose in cycle %0d with no fault", what, irq_rise_cycle));
 +      read_reg(REG_STATUS, value);
 +      if ((value & ~STATUS_FAULT_HELD) !== status_word(STATE_OFF, 0))
@@ -551,9 +555,47 @@ diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
 +      set_power_req(0);
 +      wait_cycles(8);
 +      expect_status(status_word(STATE_OFF, 0), {what, ", request cleared"});
-+      if (edge_ends_e) clear_fault(FAULT_RAIL, what);
++      if (expect_set) clear_fault(FAULT_RAIL, what);
 +      set_rail(0);
 +      wait_cycles(8);
++    endtask
++
++    // A timeout event lost to reg_rst_n. The pin falls so that the synchronized
++    // reset first acts at the reg_clk edge that takes the event, the third edge
++    // after the fall. RAMP_TIMEOUT is still 1 in the expiry cycle, because the
++    // field returns to 255 only at that edge.
++    task reg_rst_event_case(input string what);
++      longint      ramp_start;
++      longint      expiry;
++      longint      event_edge;
++      longint      irq_before;
++      logic [31:0] value;
++      write_reg(REG_SEQ_TIMING, ramp_timing(1));
++      irq_before = irq_rise_cycle;
++      start_ramp(what, ramp_start);
++      expiry               = ramp_start + RAMP_UNIT - 1;
++      event_edge           = reg_edge_ends(expiry + 1) ? expiry + 2 : expiry + 3;
++      reg_rst_pulse_cycles = 24;
++      reg_rst_pulse_at     = event_edge - 5;
++      wait_until(reg_rst_pulse_at + reg_rst_pulse_cycles + 1);
++
++      // Read presented during the reset, taken once it ends
++      read_reg(REG_FAULT, value);
++      $display("%s: E is cycle %0d, the event's reg_clk edge %0d, reg_rst_n pin low from %0d, FAULT 0x%08h",
++               what, expiry + 1, event_edge, reg_rst_pulse_at, value);
++      if (value !== 32'h0)
++        fail($sformatf("%s: FAULT 0x%08h after reg_rst_n, expected 0x00000000 with the event lost",
++                       what, value));
++      if (rail_en_fall_cycle != expiry + 1)
++        fail($sformatf("%s: tile_rail_en fell in cycle %0d, expected %0d after the timeout", what,
++                       rail_en_fall_cycle, expiry + 1));
++      expect_reg(REG_CTRL, CTRL_DEFAULT, {what, ", CTRL after reg_rst_n"});
++      wait_cycles(20);
++      if (irq_rise_cycle != irq_before || vif.irq !== 1'b0)
++        fail($sformatf("%s: irq rose in cycle %0d with the event lost", what, irq_rise_cycle));
++      expect_status(status_word(STATE_OFF, 0), {what, ", request cleared by reg_rst_n"});
++      expect_reg(REG_FAULT, 32'h0, {what, ", FAULT later"});
++      set_identity_tiles();
 +    endtask
 +
 +    // A write of 1 to FAULT.RAMP_TIMEOUT that acts at the reg_clk edge taking a
@@ -625,8 +667,11 @@ diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
 +        "rst_event_edge":    rst_event_case(0, 1, name);
 +        "rst_event_no_edge": rst_event_case(0, 0, name);
 +        "rst_event_after":   rst_event_case(1, 0, name);
-+        "rst_fault_edge":    rst_fault_case(1, name);
-+        "rst_fault_no_edge": rst_fault_case(0, name);
++        "rst_fault_before":  rst_fault_case(-1, 1, name);
++        "rst_fault_edge":    rst_fault_case(0, 1, name);
++        "rst_fault_no_edge": rst_fault_case(0, 0, name);
++        "rst_fault_after":   rst_fault_case(1, 0, name);
++        "reg_rst_event":     reg_rst_event_case(name);
 +        default:             fail($sformatf("unknown case %s", name));
 +      endcase
 +    endtask
@@ -636,7 +681,8 @@ diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
 +                          "late_rail", "timeout_0", "write_at", "write_larger", "write_zero",
 +                          "clear_at_event", "rst_ramp", "reg_rst_ramp", "reg_rst_good", "rst_event_before",
 +                          "rst_event_edge", "rst_event_no_edge", "rst_event_after",
-+                          "rst_fault_edge", "rst_fault_no_edge"};
++                          "rst_fault_before", "rst_fault_edge", "rst_fault_no_edge",
++                          "rst_fault_after", "reg_rst_event"};
 +      string  only;
 +      int     errors_before;
 +      longint first_cycle;
@@ -673,7 +719,7 @@ diff -ruN a/tb/nbic_env_pkg.sv b/tb/nbic_env_pkg.sv
      function new(virtual nbic_tb_if vif, virtual axil_if vif_axi, real period_ns);
        this.vif       = vif;
        this.vif_axi   = vif_axi;
-@@ -1766,6 +2394,7 @@
+@@ -1766,6 +2440,7 @@
          "bypass":       run_bypass();
          "registers":    run_registers();
          "fir_limits":   run_fir_limits();

@@ -165,12 +165,20 @@ from outside the folder.
 Bench
 -----
 
-``eco/ramp_timeout_tb.patch`` adds the run ``ramp_timeout``, 20 directed
+``eco/ramp_timeout_tb.patch`` adds the run ``ramp_timeout``, 23 directed
 cases written from the specification and listed in
 ``doc/design_review.rst``, *Release 1.2*, with traffic on all eight pairs
 checked against the bypass at its fixed latency throughout. It takes
-121,995 cycles. On release 1.1's RTL 14 of the 20 cases fail, and each of
-the other six failed once with a wrong expectation or stimulus. Sign-off's
+127,011 cycles. The recorded sign-off run had the first 20 (121,995
+cycles). On release 1.1's RTL 14 of those 20 fail, and each of the other
+six failed once with a wrong expectation or stimulus. The last three
+(``rst_fault_before`` and ``rst_fault_after``, ``rst_n`` one cycle before
+and after a rail fault's event, and ``reg_rst_event``, a timeout event met
+by the register-domain reset) each failed once with a flipped expectation
+or a moved reset, and pass in sign-off's bench (``--only design,bench``,
+16 of 16). ``reg_rst_event`` cannot tell an event lost in the reset from
+one taken just before it, since the reset clears both FAULT and ``irq``;
+it shows only that an event met by the reset is not recorded. Sign-off's
 mutants drew none in the new logic, so 13 mutants of it were made by hand
 and run against the bench, and ``ramp_timeout`` caught all 13. The one that
 survived at first, a clear of FAULT.RAMP_TIMEOUT winning over a timeout

@@ -60,7 +60,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review with the rows of release 1.2 (`doc/design_review.rst`), the reference
 models, the RTL of both levels (frozen at dd3a488) and release 1.2's patch
 of the top (`eco/`), the testbench with coverage and mutants at their bars
-and release 1.2's bench patch with its `ramp_timeout` run of 20 cases,
+and release 1.2's bench patch with its `ramp_timeout` run of 23 cases,
 constraints for every mode, both levels of release 1.1 from RTL to a GDS
 that passes every sign-off check (recorded runs of both, and the release
 run `runs/release-2.rst`), release 1.2's ECO of the top from release 1.1's
@@ -94,9 +94,11 @@ Open:
   clean checkout beside the locked files) has been made, so the main
   bench's catch of tile mutants 17, 23, 104 and 111 (`runs/mutants-1.rst`)
   has not been seen at a release either.
-- The bench leaves untested a fault event while the register-domain reset
-  is asserted, and `rst_n` one cycle before and after a rail fault's event
-  (it tests it at the event's first cycle, at both `reg_clk` phases).
+- The last three bench cases of `ramp_timeout` (`rst_n` around a rail
+  fault's event, and a timeout event met by the register-domain reset) came
+  after the recorded run; sign-off's bench passes with them, but coverage
+  and mutants were not run again. `reg_rst_event` cannot tell an event lost
+  in the reset from one taken just before it.
 - The hand-off constraints take the reference registers of the port
   budgets in OpenROAD; for the tile's `shift` mode they are other registers
   than sign-off's recorded run names (`doc/integration.rst`, *Open items*).
