@@ -117,7 +117,9 @@ A reset of one domain alone does the following.
   domain keeps running on the defaults it retimes. The power request returns
   to 0 and the sequencer treats that like a write of 0.
 * ``rst_n`` alone in the middle of RAMP returns the sequencer to OFF and
-  clears its ramp count, and no fault is set. ``rst_n`` also ends a held
+  clears its ramp count, and no fault is set. Its registered outputs, and
+  so ``tile_rail_en``, take their reset values at the first ``clk`` edge
+  at which the synchronized ``rst_n`` is low. ``rst_n`` also ends a held
   fault of either kind, while the FAULT bits, in the register domain, keep
   their values. POWER_REQ and RAMP_TIMEOUT keep
   their values, so a new RAMP with a fresh count begins in the first cycle
@@ -533,6 +535,9 @@ timeout off, which gives the behaviour of release 1.1.
   exactly one ``reg_clk`` edge sees it. The event starts in the cycle after
   the one in which the fault is detected. The ``reg_clk`` edge that samples
   it sets the FAULT bit, and ``irq`` follows one ``reg_clk`` cycle later.
+* The sequencer reads RESET_CYCLES, FILL_CYCLES and RAMP_TIMEOUT straight
+  from their register, so a written value acts from the cycle in which the
+  write is in the register.
 * A write of RAMP_TIMEOUT during RAMP acts from the next end of a unit. A
   value at or below the units already completed ends RAMP at the end of the
   current unit, a larger value lengthens it, and 0 stops the timeout.
