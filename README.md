@@ -96,9 +96,10 @@ Open:
   has not been seen at a release either.
 - The last three bench cases of `ramp_timeout` (`rst_n` around a rail
   fault's event, and a timeout event met by the register-domain reset) came
-  after the recorded run; sign-off's bench passes with them, but coverage
-  and mutants were not run again. `reg_rst_event` cannot tell an event lost
-  in the reset from one taken just before it.
+  after the recorded run. With them, CI's run of the patched top's bench
+  gave the same coverage (98.8% and 97.1%) and mutants (28 of 30, 20 of
+  20). `reg_rst_event` cannot tell an event lost in the reset from one
+  taken just before it.
 - The hand-off constraints take the reference registers of the port
   budgets in OpenROAD; for the tile's `shift` mode they are other registers
   than sign-off's recorded run names (`doc/integration.rst`, *Open items*).
@@ -115,9 +116,9 @@ Open:
   so that the tile clock trunk can reach the far tiles early enough
   (`runs/recovery-2.rst`). The patched top's worst setup path crosses from
   that later reg_clk into the sequencer.
-- CI passed 15 of 15 checks at commit 6ea69ae in 41 minutes on this
-  machine, beside a whole sign-off run and a simulation. Later commits
-  change documents, records, the pending row's wording and `tools/README.rst`.
+- CI passed 15 of 15 checks on a clean clone at commit 9babd7e in 42
+  minutes on this machine (and at 6ea69ae in 41 minutes). Later commits
+  change documents only.
 
 ## Using it
 
