@@ -482,14 +482,18 @@ Open items
   choose the registers again, because the budgets would then count from
   registers that are no longer near the mean. The flow's own SDC files find
   them with the sign-off installation's SDC helper (``at_mean_arrival``).
-- In the tile's ``shift`` mode, sign-off's last run counts the budgets from
-  the same registers as in ``func``, while a session with the kit's timing
-  views, and so the hand-off, takes others (at SS the mean arrival is
-  204.8 ps in ``shift`` against 209.9 ps in ``func``). Sign-off reads the
-  clock-gate cells without the conditions on their clock arcs that the kit's
-  views carry, which is the likely cause but has not been confirmed. Every
-  other mode of the tile, and every mode of the top, uses the registers of
-  that run.
+- In the tile's ``shift`` mode, OpenROAD's timer passes no rising edge
+  through a clock gate whose test enable is held at 1, so with the hand-off
+  constraints 2,816 of the tile's 4,257 registers, those behind its 64
+  clock gates, have no rising clock edge and their paths are not timed
+  (``make clock-edges``; ``func`` and ``capture`` clock all 4,257, and the
+  top has no clock gate). Sign-off times them, since its ``clocks`` check
+  reaches all 4,257 clock pins in ``shift``. For the same reason the
+  hand-off takes the budgets' reference registers in ``shift`` from the
+  1,441 ungated registers, where sign-off counts from the same registers as
+  in ``func``. A chip flow that times the tile's scan shift flat in that
+  timer must give each gate's output a clock of its own, or time shift from
+  the tile's timing views, which are written with ``scan_en`` free.
 - The three SPEF files are one extraction. A chip flow that times RC corners
   apart must extract the top again with its own corner rules.
 - Every chain has been simulated in shift with one launch-off-shift capture

@@ -215,3 +215,9 @@ handoff-top-eco: $(ECO_FINAL).gds $(ECO_FINAL).v $(foreach corner,$(HANDOFF_CORN
 	  cp $(HANDOFF_DIR)/extraction/nbic_top_eco/parasitics/$$corner.spef $(HANDOFF_ECO)/nbic_top_$$corner.spef || exit 1; \
 	done
 	cp flow/upf/nbic_top.upf $(HANDOFF_DIR)/constraints/nbic_top_eco/sdc/* $(ECO_IR_IMAGES) $(HANDOFF_ECO)/
+
+# CLOCK EDGES BY MODE
+$(eval $(call clock_edges,nbic_top_eco,$(ECO_FINAL),$(TOP_SDC),$(HANDOFF_MODES_nbic_top),$(TOP_TILE_LEF),build/nbic_tile/nbic_tile_CORNER.lib))
+
+.PHONY: clock-edges
+clock-edges: $(CLOCK_EDGES_DIR)/nbic_tile.tsv $(CLOCK_EDGES_DIR)/nbic_top_eco.tsv

@@ -184,3 +184,27 @@ handoff-top: $(HANDOFF_INPUTS_top)
 # Release 1.2 hands off the patched top (flow/eco.mk); handoff-top keeps
 # release 1.1's.
 handoff: handoff-tile handoff-top-eco
+
+# CLOCK EDGES BY MODE
+# Registers with and without a rising clock edge in each mode at SS, in
+# OpenROAD's timer, as a chip flow that reads the hand-off constraints sees
+# them. $(1) level, $(2) final database, $(3) SDC, $(4) modes, $(5) abstracts
+# of the blocks, $(6) their timing views
+CLOCK_EDGES_DIR := build/clock_edges
+
+define clock_edges
+$(CLOCK_EDGES_DIR)/$(1).tsv: $(2).def $(3) flow/clock_edges.tcl
+	@mkdir -p $(CLOCK_EDGES_DIR)
+	@rm -f $$@.rows
+	@for mode in $(4); do \
+	  env DEF=$(2).def SDC=$(3) NBIC_MODE=$$$$mode CORNER=SS OUT=$(CLOCK_EDGES_DIR)/$(1).$$$$mode \
+	    $(if $(5),BLOCK_LEFS='$(5)' BLOCK_LIBS='$(6)') $(OPENROAD_RUN) flow/clock_edges.tcl \
+	    > $(CLOCK_EDGES_DIR)/$(1).$$$$mode.log 2>&1 || { tail -n 20 $(CLOCK_EDGES_DIR)/$(1).$$$$mode.log; exit 1; }; \
+	  cat $(CLOCK_EDGES_DIR)/$(1).$$$$mode >> $$@.rows; \
+	done
+	@printf 'mode\trising\tnone\tgates_passing_none\texamples\n' | cat - $$@.rows > $$@
+	@rm -f $$@.rows
+	@cat $$@
+endef
+
+$(eval $(call clock_edges,nbic_tile,build/nbic_tile/$(FINAL_STAGE_tile),$(TILE_SDC),$(HANDOFF_MODES_nbic_tile)))

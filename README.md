@@ -100,9 +100,12 @@ Open:
   gave the same coverage (98.8% and 97.1%) and mutants (28 of 30, 20 of
   20). `reg_rst_event` cannot tell an event lost in the reset from one
   taken just before it.
-- The hand-off constraints take the reference registers of the port
-  budgets in OpenROAD; for the tile's `shift` mode they are other registers
-  than sign-off's recorded run names (`doc/integration.rst`, *Open items*).
+- In the tile's `shift` mode, OpenROAD's timer passes no rising edge
+  through a clock gate whose test enable is held, so with the hand-off
+  constraints 2,816 of the tile's 4,257 registers have no clock edge there
+  and the hand-off counts the port budgets from other registers than
+  sign-off, which times all 4,257 (`make clock-edges`, `doc/integration.rst`,
+  *Open items*).
 - Mutants 6 and 21 of the top survive and cannot be seen at any port: 6 is a
   reset value of a tile register that reloads every cycle while its valid is
   low, and the tile's output register forces its data to zero then; 21 is a
@@ -136,6 +139,7 @@ the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 | `make check-eco-frozen xcheck-eco scan-top-eco flat-timing-eco check-slvt-eco check-floorplan-top-eco acceptance-eco` | the `[frozen]` list against the patch, and the project's own checks on the patched top |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and UPF of the tile and of release 1.2's top in `build/handoff/` (`make handoff-top` gives release 1.1's) |
 | `make handoff-check handoff-check-bad` | each mode of the hand-off SDC at SS against the flow's SDC on the final layout, with no file read from outside the hand-off folder, and the same check failing on two bad folders |
+| `make clock-edges` | registers with and without a rising clock edge in each mode at SS in OpenROAD's timer, for the tile and release 1.2's top, in `build/clock_edges/` |
 | `make signoff` | both levels' `signoff` runs and the project's own checks on the final databases, with one summary; fails on any failure. `SIGNOFF_ARGS=--release` applies the release bars to both runs; `--record` belongs to a run of its own, since a release compares its figures with the record |
 | `make xcheck scan-tile scan-top flat-timing check-slvt acceptance` | the project's own checks: reset X-check, scan shift with launch-off-shift capture, flat timing across the levels, SLVT share, power-cycle acceptance |
 | `make acceptance-sdf` | the power-cycle acceptance with routed delays at SS, about 75 minutes, outside `make signoff` |
