@@ -90,9 +90,9 @@ $(ECO_BUILD)/12_eco_route.odb $(ECO_BUILD)/12_eco_route.def: $(ECO_BUILD)/12_eco
 FINAL_STAGE_top_eco := 13_eco_repair
 ECO_PARASITICS := $(ECO_DIR)/nbic_top_eco
 
-$(ECO_PARASITICS).stamp: $(ECO_BUILD)/12_eco_route.stamp FORCE
+$(ECO_PARASITICS).stamp: $(ECO_BUILD)/12_eco_route.stamp $(TILE_LIBS) FORCE
 	@flow/redo.sh $@ $(ECO_PARASITICS).log $(ECO_BUILD)/12_eco_route.def signoff/nbic_top_eco.toml \
-	  signoff/nbic_top.limits.toml $(TOP_TILE_LEF) build/versions.txt -- \
+	  signoff/nbic_top.limits.toml $(TOP_TILE_LEF) $(TILE_LIBS) build/versions.txt -- \
 	  signoff run signoff/nbic_top_eco.toml --only parasitics -D layout=12_eco_route --out $(ECO_PARASITICS)
 
 $(ECO_BUILD)/13_eco_repair.stamp: private THREADS := 8

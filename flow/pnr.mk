@@ -81,6 +81,11 @@ build/nbic_tile/abstract_%.stamp: build/nbic_tile/$(FINAL_STAGE_tile).stamp FORC
 
 build/nbic_tile/nbic_tile.lef build/nbic_tile/nbic_tile_SS.lib: build/nbic_tile/abstract_SS.stamp
 build/nbic_tile/nbic_tile_FF.lib: build/nbic_tile/abstract_FF.stamp
+build/nbic_tile/nbic_tile_TT.lib: build/nbic_tile/abstract_TT.stamp
+
+# The tile's timing views at every corner, which sign-off's runs of the top
+# read, its extraction of the routed top included.
+TILE_LIBS := build/nbic_tile/nbic_tile_SS.lib build/nbic_tile/nbic_tile_TT.lib build/nbic_tile/nbic_tile_FF.lib
 
 # ROUTED TILE
 # From the clock tree on, the stages time the slow and the fast corner
@@ -118,9 +123,9 @@ ECO_MARGINS_top := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=-0.001
 # $(1) level, $(2) design, $(3) routed stage, $(4) inputs of the stage, $(5)
 # the router's marker report of the routed stage
 define eco_level
-$(ECO_DIR)/$(2).stamp: build/$(2)/$(3).stamp FORCE
+$(ECO_DIR)/$(2).stamp: build/$(2)/$(3).stamp $(if $(filter top,$(1)),$(TILE_LIBS)) FORCE
 	@flow/redo.sh $$@ $(ECO_DIR)/$(2).log build/$(2)/$(3).def signoff/$(2).toml signoff/$(2).limits.toml \
-	  $(if $(filter top,$(1)),$(TOP_TILE_LEF)) build/versions.txt -- \
+	  $(if $(filter top,$(1)),$(TOP_TILE_LEF) $(TILE_LIBS)) build/versions.txt -- \
 	  signoff run signoff/$(2).toml --only parasitics -D layout=$(3) --out $(ECO_DIR)/$(2)
 
 build/$(2)/$(FINAL_STAGE_$(1)).stamp: private THREADS := 8

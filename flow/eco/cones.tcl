@@ -112,6 +112,7 @@ while {[llength $pending] > 0} {
 }
 
 # PATCH DESCRIPTION
+file mkdir [file dirname $::env(ECO_CONES)]
 set file [open $::env(ECO_CONES) w]
 puts $file "# Written by flow/eco/cones.tcl from $::env(ECO_NETLIST)."
 puts $file "set eco_new_registers \{"
