@@ -17,7 +17,18 @@ mkdir -p "$folder/in"
 cp "$reference" "$folder/in/reference.v"
 cp "$reference.boxes" "$folder/in/reference.v.boxes"
 cp "$netlist" "$folder/in/netlist.v"
-cp -r "$stages" "$folder/in/stages"
+# The stages may be several folders, each given to the proof as hints.
+hints=""
+count=0
+for dir in $stages; do
+  count=$((count + 1))
+  name=stages
+  if [ $count -gt 1 ]; then
+    name=stages_$count
+  fi
+  cp -r "$dir" "$folder/in/$name"
+  hints="$hints'in/$name', "
+done
 
 libraries=$(for lib in $LIB_FILES; do printf "'%s', " "$lib"; done)
 cat > "$folder/job.yaml" <<JOB
@@ -32,7 +43,7 @@ golden_x: free
 coarse_cells: true
 clock: [$clocks]
 constants: {$constants}
-hints: ['in/stages']
+hints: [${hints%, }]
 budget_wall_s: ${EQUIV_WALL_S:-1800}
 threads: ${THREADS:-4}
 report_json: 'report.json'
