@@ -184,8 +184,8 @@ ci:
 # databases and netlists. Each runs even when an earlier one failed, and the
 # results are counted in build/signoff_summary.txt.
 SIGNOFF_CHECKS := signoff-tile signoff-top signoff-top-eco xcheck scan-tile scan-top flat-timing check-slvt \
-  check-floorplan-tile check-floorplan-top acceptance check-eco-frozen xcheck-eco scan-top-eco flat-timing-eco \
-  check-slvt-eco check-floorplan-top-eco acceptance-eco
+  check-floorplan-tile check-floorplan-top acceptance check-eco-frozen equiv-layout-eco equiv-layout-eco-bad \
+  xcheck-eco scan-top-eco flat-timing-eco check-slvt-eco check-floorplan-top-eco acceptance-eco
 SIGNOFF_LOG_DIR := build/signoff_checks
 
 .PHONY: signoff-tile signoff-top signoff-top-eco

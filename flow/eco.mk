@@ -172,6 +172,56 @@ acceptance-sdf-eco: $(ECO_BUILD)/13_eco_repair.stamp $(ECO_SRC).stamp
 	@$(MAKE) --no-print-directory acceptance-sdf $(ECO_CHECK_VARS) ACCEPTANCE_DIR=build/acceptance_eco \
 	  ACCEPTANCE_TB_FILES='$(ECO_TB_FILES)'
 
+# EQUIVALENCE OF THE PATCHED LAYOUT
+# eqcheck proves the patched top's final layout equal to the patched RTL,
+# with the tiles as boxes, scan held off and the scan outputs left out of
+# both. The scan enable reaches the flops through a pipeline register that
+# powers up free in the proof, so the SE pin of every scan flop is tied low
+# in the proof's copy of the netlist (flow/proof_netlist.tcl); scan is the
+# concern of the scan checks. The hints are those of both syntheses, since
+# the layout keeps release 1.1's logic outside the patch. The same proof
+# against release 1.1's RTL must fail.
+ECO_PROOF_PORTS := scan_aon_out scan_tile_out
+ECO_PROOF_CONSTANTS := test_mode: 0, scan_en_aon: 0, scan_en_tile: 0
+
+$(ECO_BUILD)/proof_reference.stamp: $(ECO_SRC).stamp build/versions.txt FORCE
+	@flow/redo.sh $@ $(ECO_BUILD)/proof_reference.log $(ECO_RTL) build/versions.txt -- \
+	  $(SYNTH_REF) --top nbic_top --blackbox nbic_tile $(addprefix --remove-port ,$(ECO_PROOF_PORTS)) \
+	  --findings $(ECO_BUILD)/proof_reference.findings -o $(ECO_BUILD)/proof_reference.v $(ECO_RTL)
+
+build/nbic_top/proof_reference.stamp: build/versions.txt FORCE
+	@flow/redo.sh $@ build/nbic_top/proof_reference.log $(TOP_RTL) build/versions.txt -- \
+	  $(SYNTH_REF) --top nbic_top --blackbox nbic_tile $(addprefix --remove-port ,$(ECO_PROOF_PORTS)) \
+	  --findings build/nbic_top/proof_reference.findings -o build/nbic_top/proof_reference.v $(TOP_RTL)
+
+$(ECO_BUILD)/proof.stamp: $(ECO_BUILD)/13_eco_repair.stamp FORCE
+	@flow/redo.sh $@ $(ECO_BUILD)/proof_netlist.log $(ECO_FINAL).odb flow/proof_netlist.tcl build/versions.txt -- \
+	  env PLACED_DB=$(ECO_FINAL).odb PROOF_REMOVED_PORTS='$(addsuffix *,$(ECO_PROOF_PORTS))' \
+	  PROOF_TIED_LOW_PINS=SE PROOF_NETLIST=$(ECO_BUILD)/proof.v $(PNR_RUN) flow/proof_netlist.tcl
+	@grep '^proof_netlist:' $(ECO_BUILD)/proof_netlist.log
+
+$(ECO_BUILD)/equiv_layout.stamp: $(ECO_BUILD)/proof_reference.stamp $(ECO_BUILD)/proof.stamp \
+  $(ECO_BUILD)/synth.stamp build/nbic_top/synth.stamp FORCE
+	@flow/redo.sh $@ $(ECO_BUILD)/equiv_layout.log $(ECO_BUILD)/proof_reference.v $(ECO_BUILD)/proof.v \
+	  $(ECO_BUILD)/synth.v build/nbic_top/synth.v tools/equiv.sh -- \
+	  env LIB_FILES='$(LIB_FILES)' EQUIV_WALL_S=3600 THREADS=$(THREADS) \
+	  $(EQUIV_PROVE) $(ECO_BUILD)/equiv_layout nbic_top $(ECO_BUILD)/proof_reference.v \
+	  $(ECO_BUILD)/proof.v '$(ECO_BUILD)/stages build/nbic_top/stages' "'clk', 'reg_clk'" "$(ECO_PROOF_CONSTANTS)"
+
+# Exit 1 (a difference, tools/equiv.sh) is the only outcome that this case
+# takes; no answer fails it.
+equiv-layout-eco-bad: build/nbic_top/proof_reference.stamp $(ECO_BUILD)/proof.stamp $(ECO_BUILD)/synth.stamp \
+  build/nbic_top/synth.stamp
+	@status=0; env LIB_FILES='$(LIB_FILES)' EQUIV_WALL_S=3600 THREADS=$(THREADS) \
+	  $(EQUIV_PROVE) $(ECO_BUILD)/equiv_layout_bad nbic_top build/nbic_top/proof_reference.v \
+	  $(ECO_BUILD)/proof.v '$(ECO_BUILD)/stages build/nbic_top/stages' "'clk', 'reg_clk'" "$(ECO_PROOF_CONSTANTS)" \
+	  > $(ECO_BUILD)/equiv_layout_bad.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "the proof of the patched layout against release 1.1's RTL ended with exit $$status, not 1"; exit 1; fi; \
+	  echo "the proof of the patched layout against release 1.1's RTL found a difference, as it must"
+
+.PHONY: equiv-layout-eco equiv-layout-eco-bad
+equiv-layout-eco: $(ECO_BUILD)/equiv_layout.stamp
+
 # PATCH RECORD
 # The patch stage's record of each added and removed cell, its place, the
 # chains and the clock leaves, copied into runs/ for the run record.
