@@ -870,7 +870,9 @@ configuration, ``signoff/nbic_top_eco.toml``, with the top's limits, a
 ``[frozen]`` table against release 1.1's repaired top and goals of its own.
 
 * The patched RTL is synthesized with the released top's settings and
-  proved equal to the patched RTL (``make equiv-eco``).
+  proved equal to the patched RTL (``make equiv-eco``). The final patched
+  layout, with scan held off, is proved equal to the patched RTL too
+  (``make equiv-layout-eco``).
 * ``flow/eco/cones.tcl`` takes from that synthesis the fan-in cones of the
   new registers and of the sequencer's and ``irq_q``, whose next state the
   patch rewrites. The read data takes its new fields at the flops' inputs

@@ -173,7 +173,7 @@ acceptance-sdf-eco: $(ECO_BUILD)/13_eco_repair.stamp $(ECO_SRC).stamp
 	  ACCEPTANCE_TB_FILES='$(ECO_TB_FILES)'
 
 # EQUIVALENCE OF THE PATCHED LAYOUT
-# eqcheck proves the patched top's final layout equal to the patched RTL,
+# The equivalence checker proves the patched top's final layout equal to the patched RTL,
 # with the tiles as boxes, scan held off and the scan outputs left out of
 # both. The scan enable reaches the flops through a pipeline register that
 # powers up free in the proof, so the SE pin of every scan flop is tied low

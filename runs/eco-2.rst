@@ -29,7 +29,7 @@ added (``u_sequencer.ramp_step_q``, ``ramp_units_q``, ``timeout_first_q``
 and ``timeout_event_q``, ``u_regs.ramp_timeout_q``, ``ramp_fault_q``, and
 ``wr_data_q[23:19]``, which the new field reads) and one removed
 (``u_sequencer.rail_low_seen_q``, which the new exit from OFF replaces).
-eqcheck proves the netlist equal to the patched RTL (``make equiv-eco``,
+The equivalence checker proves the netlist equal to the patched RTL (``make equiv-eco``,
 verdict EQUIVALENT, about a minute).
 
 The patch
@@ -216,16 +216,44 @@ proved nor refuted, and the check reported the same registers. Run against relea
 release 1.1's synthesis as the netlist it passes on that layout in 91 s. The
 likely cause, not confirmed, is that the new synthesis maps unchanged logic,
 the FFT's among it, into other cells, so that the check has to prove those
-cones afresh. eqcheck, pairing the two syntheses register by register,
+cones afresh. The equivalence checker, pairing the two syntheses register by register,
 finds 21 registers that differ and leaves 18 undecided; the 16 that it
 lists are all read data bits and sequencer registers that the patch
 rewrites. The check stands in ``signoff/pending`` as a tool
-row, with ``make equiv-eco`` and the ``rtl`` check standing in.
+row, with ``make equiv-layout-eco`` (below), ``make equiv-eco`` and the
+``rtl`` check standing in.
 
-An eqcheck proof of the patched layout against the patched RTL was tried
-and withdrawn: in replace mode the top's scan-enable pipeline register
+A proof by the equivalence checker of the patched layout against the patched RTL was first
+tried and withdrawn: in replace mode the top's scan-enable pipeline register
 powers up free and shifts every chain in the first cycle, and the proof
 ended NOT-EQUIVALENT at frame 2 with rst_n and reg_rst_n held for 8 cycles.
+
+Run again alone (``--only equiv``) at commit a472a24 with the same sign-off
+version, the check gave the same 5,494 registers in 710 s. The new synthesis
+differs from release 1.1's far from the patch (890 full adders against 881,
+3,574 AO32 cells against 3,470, and another mix of flop thresholds), so the
+check's miter compares adders and products built in different ways, which
+the layout, patched with the changed cones only, does not share; the first
+ABC step of the check (``&fraig``), run by hand on its 8,316-gate miter, had
+not ended after 15 minutes.
+
+``make equiv-layout-eco`` (added at commit 3d8c7be) proves the final
+patched layout equal to the patched RTL. Its netlist is written from
+``13_eco_repair.odb`` with the scan outputs taken off and the SE pin of
+each of the 5,494 scan flops tied to one tie-low cell
+(``flow/proof_netlist.tcl``), so that the free scan-enable register cannot
+shift the chains; the reference is the patched RTL without the scan
+outputs, the tiles are boxes compared at their pins, ``test_mode`` and both
+scan enables are held at 0, glitches on clocks and resets are not looked
+for, and the hints are those of both syntheses. Verdict EQUIVALENT, in
+2 min 51 s on four threads and 1.6 GB, on the final layout that commit
+e3257b4 builds from an empty build folder (DEF MD5
+6adcad2c87fcef63679533b8aac79301; its repair stage found +36.2 ps and
++6.9 ps and changed no cell, as in top-eco-2). The same job against
+release 1.1's RTL (``make equiv-layout-eco-bad``) ended NOT-EQUIVALENT
+(exit 1), with ``tile_rail_en`` the first output found to differ. The proof
+says nothing of scan, whose shift and capture the scan checks cover, and
+nothing of glitches.
 
 Not run here
 ------------
