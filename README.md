@@ -22,15 +22,23 @@ table against release 1.1's top (`doc/plan.rst`, section *Release 1.2*;
 `runs/eco-2.rst`). The tile does not change.
 
 Release 1.1 stays signed off (`runs/release-2.rst`). Release 1.2 is not
-signed off. The whole recorded run of the patched top, top-eco-2, passed
-every check but `equiv`, which stands in `signoff/pending` as a tool row
-(the check reports every register of the new synthesis as differing, with
-no counterexample), so its verdict is SIGNOFF OPEN
-(`runs/signoff-top-eco-1.rst`, run at commit 44d6877; the commits after it
-change documents, records, make targets and the pending row's wording).
-No release run of release 1.2 has been made. The tile's figures are its
-release 1.1 recorded run's (tile-route-6, `runs/signoff-tile-3.rst`), the
-top 1.1 figures top-route-19's (`runs/signoff-top-3.rst`), both in
+signed off. Its release run, one `make signoff SIGNOFF_ARGS=--release` on a
+clean clone of commit e3257b4 beside the locked files (`runs/release-3.rst`),
+gave SIGNOFF PASS for the tile and for release 1.1's top, and SIGNOFF FAIL
+for the patched top on `equiv` alone. That check stands in
+`signoff/pending` as a tool row (it reports 5,494 of the 5,509 registers of
+the new synthesis as differing, with no counterexample), and a release
+allows nothing open. Every other check of the patched top passed there,
+`frozen`, `lock`, `rtl` and `record` among them, and so did all of the
+project's own checks. Standing in for `equiv`, the equivalence checker
+proves the patched top's final layout, with scan held off, equal to the
+patched RTL (`make equiv-layout-eco`, added after the release commit and
+run on a layout of the same DEF), as it proves the new synthesis equal to
+it (`make equiv-eco`). The figures below are those of the recorded whole
+runs, which each release run's `record` check found within tolerance: the
+tile's tile-route-6 (`runs/signoff-tile-3.rst`), the top 1.1's top-route-19
+(`runs/signoff-top-3.rst`) and the patched top's top-eco-2
+(`runs/signoff-top-eco-1.rst`, run at commit 44d6877), all in
 `runs/signoff.csv`; other figures name their run.
 
 | target | limit | tile 1.1 and 1.2 | top 1.2 | top 1.1 | run |
@@ -52,7 +60,7 @@ top 1.1 figures top-route-19's (`runs/signoff-top-3.rst`), both in
 | placed cells | 226,000 in all, about 220,000 planned | 24,339 | 28,836; 223,548 in all | 28,581; 223,293 in all | `make cell-growth`, `doc/plan.rst` |
 | SLVT share | 35% | 10.2% | 4.7% | 4.7% | `make check-slvt check-slvt-eco` |
 | line and branch coverage | 90% | 98.5% and 97.7% | 98.8% and 97.1% | 98.8% and 96.7% | sign-off coverage |
-| mutants caught | 85% of drawn, 70% of control | 30 of 30, 20 of 20 by the main bench alone (`runs/mutants-1.rst`) | 28 of 30, 20 of 20; none drawn in the new logic, 13 of 13 made by hand caught (`runs/eco-2.rst`) | 28 of 30, 20 of 20 | sign-off mutants |
+| mutants caught | 85% of drawn, 70% of control | 30 of 30, 20 of 20 by the main bench alone (`runs/mutants-1.rst`), also in the release run, so tile mutants 17, 23, 104 and 111 are caught there (`runs/release-3.rst`) | 28 of 30, 20 of 20; none drawn in the new logic in top-eco-2, one (95) in the release run, caught; 13 of 13 made by hand caught (`runs/eco-2.rst`) | 28 of 30, 20 of 20 | sign-off mutants |
 
 ## What is closed and what is open
 
@@ -63,9 +71,11 @@ of the top (`eco/`), the testbench with coverage and mutants at their bars
 and release 1.2's bench patch with its `ramp_timeout` run of 23 cases,
 constraints for every mode, both levels of release 1.1 from RTL to a GDS
 that passes every sign-off check (recorded runs of both, and the release
-run `runs/release-2.rst`), release 1.2's ECO of the top from release 1.1's
-repaired database to a GDS that passes every sign-off check but `equiv`
-(`runs/eco-2.rst`, `runs/signoff-top-eco-1.rst`), the repair stage after
+runs `runs/release-2.rst` and `runs/release-3.rst`), release 1.2's ECO of
+the top from release 1.1's repaired database to a GDS that passes every sign-off check but `equiv`
+(`runs/eco-2.rst`, `runs/signoff-top-eco-1.rst`), under the release bars too
+(`runs/release-3.rst`), with its layout proved equal to the patched RTL with
+scan held off (`make equiv-layout-eco`), the repair stage after
 routing at both levels (`runs/eco-1.rst`), the scan structure, allowed
 structure and the scan-data exception with its assertion
 (`runs/scan-1.rst`), the cell and power recovery of release 1.1
@@ -84,22 +94,21 @@ Open:
   reports 5,494 of its 5,509 registers as differing from the new synthesis
   with no counterexample, and does so for release 1.1's unpatched layout
   too; its ABC step decides none of its miter's outputs, even with
-  `patience = 4`. It stands in `signoff/pending` as a tool row. Standing in:
-  eqcheck proves the new synthesis equal to the patched RTL (`make
-  equiv-eco`), and sign-off's `rtl` check passes the patched layout against
-  the patched RTL, with 124 of 17,494 points on 20,000 random cycles
-  rather than a proof. An eqcheck proof of the patched layout did not serve
-  (`runs/eco-2.rst`).
-- No release run of release 1.2 (`make signoff SIGNOFF_ARGS=--release` on a
-  clean checkout beside the locked files) has been made, so the main
-  bench's catch of tile mutants 17, 23, 104 and 111 (`runs/mutants-1.rst`)
-  has not been seen at a release either.
-- The last three bench cases of `ramp_timeout` (`rst_n` around a rail
-  fault's event, and a timeout event met by the register-domain reset) came
-  after the recorded run. With them, CI's run of the patched top's bench
-  gave the same coverage (98.8% and 97.1%) and mutants (28 of 30, 20 of
-  20). `reg_rst_event` cannot tell an event lost in the reset from one
-  taken just before it.
+  `patience = 4`, and the release run gave the same 5,494 registers. The
+  new synthesis maps logic far from the patch into other cells than
+  release 1.1's (890 full adders against 881), so the check's miter
+  compares arithmetic built in different ways. It stands in
+  `signoff/pending` as a tool row, and under the release bars it fails the
+  patched top's run. Standing in: the equivalence checker proves the final patched layout equal to the patched
+  RTL with every scan flop's SE pin tied low in the proof's netlist (`make
+  equiv-layout-eco`; against release 1.1's RTL the same proof fails, `make
+  equiv-layout-eco-bad`), and proves the new synthesis equal to the same
+  RTL (`make equiv-eco`); sign-off's `rtl` check passes the patched layout
+  against the patched RTL, with 124 of 17,494 points on 20,000 random
+  cycles rather than a proof. The proof of the layout says
+  nothing of scan, which the scan checks cover, or of glitches.
+- `reg_rst_event`, one of the bench's `ramp_timeout` cases, cannot tell an
+  event lost in the reset from one taken just before it.
 - In the tile's `shift` mode, OpenROAD's timer passes no rising edge
   through a clock gate whose test enable is held, so with the hand-off
   constraints 2,816 of the tile's 4,257 registers have no clock edge there
@@ -120,8 +129,10 @@ Open:
   (`runs/recovery-2.rst`). The patched top's worst setup path crosses from
   that later reg_clk into the sequencer.
 - CI passed 15 of 15 checks on a clean clone at commit 9babd7e in 42
-  minutes on this machine (and at 6ea69ae in 41 minutes). Later commits
-  change documents only.
+  minutes on this machine. On a clean clone of commit 87aa1b5, `.ci/run`
+  with four sign-off sessions in place of eight, run beside the release
+  run at lower priority, passed 15 of 15 in 52 minutes. Later commits
+  change documents and records only.
 
 ## Using it
 
@@ -137,10 +148,11 @@ the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 | `make final-tile final-top` | each level to its routed database, GDS and views |
 | `make eco-src synth-eco equiv-eco final-eco` | release 1.2's top: the patched sources, their synthesis and its proof against the patched RTL, and the ECO of release 1.1's top to its routed database and GDS (`flow/eco.mk`) |
 | `make check-eco-frozen xcheck-eco scan-top-eco flat-timing-eco check-slvt-eco check-floorplan-top-eco acceptance-eco` | the `[frozen]` list against the patch, and the project's own checks on the patched top |
+| `make equiv-layout-eco equiv-layout-eco-bad` | the proof of the patched top's final layout, with scan held off, against the patched RTL, and the same proof failing against release 1.1's RTL |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and UPF of the tile and of release 1.2's top in `build/handoff/` (`make handoff-top` gives release 1.1's) |
 | `make handoff-check handoff-check-bad` | each mode of the hand-off SDC at SS against the flow's SDC on the final layout, with no file read from outside the hand-off folder, and the same check failing on two bad folders |
 | `make clock-edges` | registers with and without a rising clock edge in each mode at SS in OpenROAD's timer, for the tile and release 1.2's top, in `build/clock_edges/` |
-| `make signoff` | both levels' `signoff` runs and the project's own checks on the final databases, with one summary; fails on any failure. `SIGNOFF_ARGS=--release` applies the release bars to both runs; `--record` belongs to a run of its own, since a release compares its figures with the record |
+| `make signoff` | the `signoff` runs of the tile, release 1.1's top and release 1.2's top, and the project's own checks on the final databases, with one summary; fails on any failure. `SIGNOFF_ARGS=--release` applies the release bars to the three runs; `--record` belongs to a run of its own, since a release compares its figures with the record |
 | `make xcheck scan-tile scan-top flat-timing check-slvt acceptance` | the project's own checks: reset X-check, scan shift with launch-off-shift capture, flat timing across the levels, SLVT share, power-cycle acceptance |
 | `make acceptance-sdf` | the power-cycle acceptance with routed delays at SS, about 75 minutes, outside `make signoff` |
 | `make cell-growth ir-maps` | cell counts by kind, and the IR maps from the sign-off runs |
