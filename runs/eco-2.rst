@@ -255,8 +255,9 @@ release 1.1's RTL (``make equiv-layout-eco-bad``) ended NOT-EQUIVALENT
 says nothing of scan, whose shift and capture the scan checks cover, and
 nothing of glitches.
 
-Not run here
-------------
+Release run
+-----------
 
-The release run, with ``--release`` on a clean checkout, was not made for
-release 1.2.
+The release run of release 1.2, with ``--release`` on a clean clone of
+commit e3257b4, is recorded in ``runs/release-3.rst``: the patched top
+passed every check but ``equiv`` there.
