@@ -72,12 +72,15 @@
       "+test=power",
       "+test=bypass",
       "+test=registers",
-      "+test=fir_limits"
+      "+test=fir_limits",
+      "+test=ramp_timeout"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/nbic_model_pkg.sv",
-  "macros": ["nbic_tile"],
+  "macros": [
+    "nbic_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/pnr.mk",

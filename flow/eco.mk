@@ -1,26 +1,35 @@
-# RELEASE 1.2 ECO OF THE TOP
-# The released top (build/nbic_top, from rtl/ as frozen) is the start. The
-# change stands as patches in eco/, applied to a copy of the sources, and
-# the patched top is built from the start's repaired database by the stages
-# below, each reading the database of the one before.
+# RELEASE 1.2: THE SHIPPED TOP, AN ECO OF RELEASE 1.1'S TOP
+# rtl/ and tb/ hold release 1.2's sources. Release 1.1's top, the ECO's
+# start, is built in build/nbic_top by the top's own flow (flow/pnr.mk)
+# from release 1.1's sources, which make recovers from the repository
+# itself: the reverse patches of start/ applied to a copy of rtl/, tb/ and
+# model/. The shipped top is built from the start's repaired database by
+# the stages below, each reading the database of the one before, in
+# build/nbic_top_eco, and signed off by signoff/nbic_top.toml.
 ECO_BUILD := build/nbic_top_eco
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_START := build/nbic_top/$(FINAL_STAGE_top)
 
-# SOURCES
-$(ECO_SRC).stamp: build/versions.txt FORCE
-	@flow/redo.sh $@ $(ECO_BUILD)/logs/src.log $(wildcard rtl/*.sv tb/*.sv model/*.sv) $(ECO_PATCHES) -- \
-	  bash -c 'set -e; rm -rf $(ECO_SRC); mkdir -p $(ECO_SRC); cp -r rtl tb model $(ECO_SRC)/; \
-	  for patch in $(ECO_PATCHES); do echo "$$patch"; patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done'
+# START SOURCES
+START_SRC := build/nbic_top/src
+START_PATCHES := $(sort $(wildcard start/*.patch))
 
-eco-src: $(ECO_SRC).stamp
+$(START_SRC).stamp: build/versions.txt FORCE
+	@test -n "$(START_PATCHES)" || { echo "no patch in start/"; exit 1; }
+	@flow/redo.sh $@ build/nbic_top/logs/src.log $(wildcard rtl/*.sv tb/*.sv model/*.sv) $(START_PATCHES) -- \
+	  bash -c 'set -e; rm -rf $(START_SRC); mkdir -p $(START_SRC); cp -r rtl tb model $(START_SRC)/; \
+	  for patch in $(START_PATCHES); do echo "$$patch"; patch -p1 --no-backup-if-mismatch -d $(START_SRC) < $$patch; done'
 
-ECO_RTL = $(call design_files,designs/nbic_top_eco.json)
+start-src: $(START_SRC).stamp
+
+build/nbic_top/synth.stamp build/nbic_top/reference.stamp build/nbic_top/proof_reference.stamp: $(START_SRC).stamp
+acceptance acceptance-sdf acceptance-bad: $(START_SRC).stamp
+
+ECO_RTL = $(TOP_RTL)
 
 # SYNTHESIS
-# The settings are those of the released top.
-$(ECO_BUILD)/synth.stamp: $(ECO_SRC).stamp build/versions.txt FORCE
+# The stand-alone synthesis of rtl/, the source of the patch's cones, with
+# the settings of release 1.1's top.
+$(ECO_BUILD)/synth.stamp: build/versions.txt FORCE
 	@flow/redo.sh $@ $(ECO_BUILD)/synth.log $(ECO_RTL) $(TOP_SDC) tools/synth.tcl build/versions.txt -- \
 	  env SYNTH_TOP=nbic_top SYNTH_FILES='$(ECO_RTL)' SYNTH_BLACKBOXES='nbic_tile' SYNTH_SDC=$(TOP_SDC) \
 	  SYNTH_OUT=$(ECO_BUILD) SYNTH_EFFORT=$(SYNTH_EFFORT) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
@@ -32,7 +41,7 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.stamp
 # EQUIVALENCE
 # The patched top's synthesized netlist against its RTL, with the tiles as
 # black boxes and scan, which synthesis does not add, absent from both.
-$(ECO_BUILD)/reference.stamp: $(ECO_SRC).stamp build/versions.txt FORCE
+$(ECO_BUILD)/reference.stamp: build/versions.txt FORCE
 	@flow/redo.sh $@ $(ECO_BUILD)/reference.log $(ECO_RTL) build/versions.txt -- \
 	  $(SYNTH_REF) --top nbic_top --blackbox nbic_tile \
 	  --findings $(ECO_BUILD)/reference.findings -o $(ECO_BUILD)/reference.v $(ECO_RTL)
@@ -43,7 +52,7 @@ $(ECO_BUILD)/equiv.stamp: $(ECO_BUILD)/reference.stamp $(ECO_BUILD)/synth.stamp 
 	  $(EQUIV_PROVE) $(ECO_BUILD)/equiv nbic_top $(ECO_BUILD)/reference.v \
 	  $(ECO_BUILD)/synth.v $(ECO_BUILD)/stages "'clk', 'reg_clk'" ""
 
-.PHONY: eco-src synth-eco equiv-eco
+.PHONY: start-src synth-eco equiv-eco
 synth-eco: $(ECO_BUILD)/synth.stamp
 equiv-eco: $(ECO_BUILD)/equiv.stamp
 
@@ -66,6 +75,44 @@ $(ECO_BUILD)/cones.stamp: $(ECO_BUILD)/synth.stamp build/nbic_top/synth.stamp FO
 	  env $(PNR_ENV_top_eco) ECO_NETLIST=$(ECO_BUILD)/synth.v ECO_START_NETLIST=build/nbic_top/synth.v \
 	  ECO_CONES=$(ECO_CONES) $(PNR_RUN) flow/eco/cones.tcl
 	@tail -n 1 $(ECO_BUILD)/logs/cones.log
+
+# ECO SYNTHESIS
+# Release 1.1's synthesized netlist with the patch's logic edits, the
+# netlist that the patched layout implements (flow/eco/eco_synth.tcl). The
+# stage reads the patch record to hold its edits to the layout's. The
+# equivalence checker proves it equal to the new RTL, and the same proof
+# against release 1.1's RTL must fail.
+ECO_SYNTH := $(ECO_BUILD)/eco_synth.v
+
+$(ECO_BUILD)/eco_synth.stamp: $(ECO_BUILD)/cones.stamp $(ECO_BUILD)/11_eco_patch.stamp build/nbic_top/synth.stamp FORCE
+	@flow/redo.sh $@ $(ECO_BUILD)/logs/eco_synth.log build/nbic_top/synth.v $(ECO_CONES) \
+	  $(ECO_BUILD)/reports/11_eco_patch.txt flow/eco/eco_synth.tcl $(ECO_INPUTS) -- \
+	  env $(PNR_ENV_top_eco) ECO_START_NETLIST=build/nbic_top/synth.v ECO_CONES=$(ECO_CONES) \
+	  ECO_PATCH_RECORD=$(ECO_BUILD)/reports/11_eco_patch.txt ECO_SYNTH_NETLIST=$(ECO_SYNTH) \
+	  $(PNR_RUN) flow/eco/eco_synth.tcl
+	@grep '^eco_synth:' $(ECO_BUILD)/logs/eco_synth.log
+
+$(ECO_SYNTH): $(ECO_BUILD)/eco_synth.stamp
+
+$(ECO_BUILD)/equiv_synth.stamp: $(ECO_BUILD)/reference.stamp $(ECO_BUILD)/eco_synth.stamp FORCE
+	@flow/redo.sh $@ $(ECO_BUILD)/equiv_synth.log $(ECO_BUILD)/reference.v $(ECO_SYNTH) \
+	  $(ECO_BUILD)/synth.v build/nbic_top/synth.v tools/equiv.sh -- \
+	  env LIB_FILES='$(LIB_FILES)' EQUIV_WALL_S=3600 THREADS=$(THREADS) \
+	  $(EQUIV_PROVE) $(ECO_BUILD)/equiv_synth nbic_top $(ECO_BUILD)/reference.v \
+	  $(ECO_SYNTH) 'build/nbic_top/stages $(ECO_BUILD)/stages' "'clk', 'reg_clk'" ""
+
+# Exit 1 (a difference) is the only outcome that this case takes.
+equiv-eco-synth-bad: build/nbic_top/reference.stamp $(ECO_BUILD)/eco_synth.stamp build/nbic_top/synth.stamp
+	@status=0; env LIB_FILES='$(LIB_FILES)' EQUIV_WALL_S=3600 THREADS=$(THREADS) \
+	  $(EQUIV_PROVE) $(ECO_BUILD)/equiv_synth_bad nbic_top build/nbic_top/reference.v \
+	  $(ECO_SYNTH) 'build/nbic_top/stages $(ECO_BUILD)/stages' "'clk', 'reg_clk'" "" \
+	  > $(ECO_BUILD)/equiv_synth_bad.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "the proof of the ECO synthesis against release 1.1's RTL ended with exit $$status, not 1"; exit 1; fi; \
+	  echo "the proof of the ECO synthesis against release 1.1's RTL found a difference, as it must"
+
+.PHONY: eco-synth equiv-eco-synth equiv-eco-synth-bad
+eco-synth: $(ECO_BUILD)/eco_synth.stamp
+equiv-eco-synth: $(ECO_BUILD)/equiv_synth.stamp
 
 # PATCH AND ROUTE
 # Eight threads, like the top's routing stages.
@@ -91,9 +138,9 @@ FINAL_STAGE_top_eco := 13_eco_repair
 ECO_PARASITICS := $(ECO_DIR)/nbic_top_eco
 
 $(ECO_PARASITICS).stamp: $(ECO_BUILD)/12_eco_route.stamp $(TILE_LIBS) FORCE
-	@flow/redo.sh $@ $(ECO_PARASITICS).log $(ECO_BUILD)/12_eco_route.def signoff/nbic_top_eco.toml \
+	@flow/redo.sh $@ $(ECO_PARASITICS).log $(ECO_BUILD)/12_eco_route.def signoff/nbic_top.toml \
 	  signoff/nbic_top.limits.toml $(TOP_TILE_LEF) $(TILE_LIBS) build/versions.txt -- \
-	  signoff run signoff/nbic_top_eco.toml --only parasitics -D layout=12_eco_route --out $(ECO_PARASITICS)
+	  signoff run signoff/nbic_top.toml --only parasitics -D layout=12_eco_route --out $(ECO_PARASITICS)
 
 $(ECO_BUILD)/13_eco_repair.stamp: private THREADS := 8
 $(ECO_BUILD)/13_eco_repair.stamp: $(ECO_BUILD)/12_eco_route.stamp $(ECO_PARASITICS).stamp FORCE
@@ -128,7 +175,7 @@ final-eco: $(ECO_BUILD)/gds.stamp
 # that the patch adds and the start cells that it removes.
 check-eco-frozen: $(ECO_BUILD)/11_eco_patch.stamp
 	@python3 flow/eco/frozen_except.py --record $(ECO_BUILD)/reports/11_eco_patch.txt --cones $(ECO_CONES) \
-	  --config signoff/nbic_top_eco.toml
+	  --config signoff/nbic_top.toml
 
 .PHONY: check-eco-frozen
 
@@ -138,8 +185,8 @@ check-eco-frozen: $(ECO_BUILD)/11_eco_patch.stamp
 # bench.
 ECO_CHECK_VARS = FINAL_NETLIST_top=$(ECO_FINAL).v
 ECO_TB_FILES = $(filter-out %/tb/nbic_tb.sv,$(shell python3 -c 'import json, sys; \
-  print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/nbic_top_eco.json 2>/dev/null))
-$(eval $(call extraction,top_eco,nbic_top_eco))
+  print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/nbic_top.json 2>/dev/null))
+$(eval $(call extraction,top_eco,nbic_top_eco,nbic_top))
 
 .PHONY: xcheck-eco scan-top-eco flat-timing-eco check-slvt-eco check-floorplan-top-eco acceptance-eco acceptance-sdf-eco
 xcheck-eco: $(ECO_BUILD)/13_eco_repair.stamp
@@ -164,11 +211,11 @@ check-floorplan-top-eco: $(ECO_BUILD)/13_eco_repair.stamp
 	  { grep '^FAIL' $(ECO_BUILD)/logs/check_floorplan.log; tail -n 5 $(ECO_BUILD)/logs/check_floorplan.log; exit 1; }
 	@tail -n 1 $(ECO_BUILD)/logs/check_floorplan.log
 
-acceptance-eco: $(ECO_BUILD)/13_eco_repair.stamp $(ECO_SRC).stamp
+acceptance-eco: $(ECO_BUILD)/13_eco_repair.stamp
 	@$(MAKE) --no-print-directory acceptance $(ECO_CHECK_VARS) ACCEPTANCE_DIR=build/acceptance_eco \
 	  ACCEPTANCE_TB_FILES='$(ECO_TB_FILES)'
 
-acceptance-sdf-eco: $(ECO_BUILD)/13_eco_repair.stamp $(ECO_SRC).stamp
+acceptance-sdf-eco: $(ECO_BUILD)/13_eco_repair.stamp
 	@$(MAKE) --no-print-directory acceptance-sdf $(ECO_CHECK_VARS) ACCEPTANCE_DIR=build/acceptance_eco \
 	  ACCEPTANCE_TB_FILES='$(ECO_TB_FILES)'
 
@@ -184,15 +231,20 @@ acceptance-sdf-eco: $(ECO_BUILD)/13_eco_repair.stamp $(ECO_SRC).stamp
 ECO_PROOF_PORTS := scan_aon_out scan_tile_out
 ECO_PROOF_CONSTANTS := test_mode: 0, scan_en_aon: 0, scan_en_tile: 0
 
-$(ECO_BUILD)/proof_reference.stamp: $(ECO_SRC).stamp build/versions.txt FORCE
+$(ECO_BUILD)/proof_reference.stamp: build/versions.txt FORCE
 	@flow/redo.sh $@ $(ECO_BUILD)/proof_reference.log $(ECO_RTL) build/versions.txt -- \
 	  $(SYNTH_REF) --top nbic_top --blackbox nbic_tile $(addprefix --remove-port ,$(ECO_PROOF_PORTS)) \
 	  --findings $(ECO_BUILD)/proof_reference.findings -o $(ECO_BUILD)/proof_reference.v $(ECO_RTL)
 
+build/nbic_top/reference.stamp: build/versions.txt FORCE
+	@flow/redo.sh $@ build/nbic_top/reference.log $(START_RTL) build/versions.txt -- \
+	  $(SYNTH_REF) --top nbic_top --blackbox nbic_tile \
+	  --findings build/nbic_top/reference.findings -o build/nbic_top/reference.v $(START_RTL)
+
 build/nbic_top/proof_reference.stamp: build/versions.txt FORCE
-	@flow/redo.sh $@ build/nbic_top/proof_reference.log $(TOP_RTL) build/versions.txt -- \
+	@flow/redo.sh $@ build/nbic_top/proof_reference.log $(START_RTL) build/versions.txt -- \
 	  $(SYNTH_REF) --top nbic_top --blackbox nbic_tile $(addprefix --remove-port ,$(ECO_PROOF_PORTS)) \
-	  --findings build/nbic_top/proof_reference.findings -o build/nbic_top/proof_reference.v $(TOP_RTL)
+	  --findings build/nbic_top/proof_reference.findings -o build/nbic_top/proof_reference.v $(START_RTL)
 
 $(ECO_BUILD)/proof.stamp: $(ECO_BUILD)/13_eco_repair.stamp FORCE
 	@flow/redo.sh $@ $(ECO_BUILD)/proof_netlist.log $(ECO_FINAL).odb flow/proof_netlist.tcl build/versions.txt -- \
@@ -243,8 +295,8 @@ $(ECO_BUILD)/abstract_%.stamp: $(ECO_BUILD)/13_eco_repair.stamp FORCE
 ECO_IR_IMAGES := doc/images/ir_nbic_top_eco_VDD_TILE.png doc/images/ir_nbic_top_eco_VDD.png doc/images/ir_nbic_top_eco_VSS.png
 
 doc/images/ir_nbic_top_eco_%.png: flow/ir_map.py $(TOP_TILE_LEF) FORCE
-	@test -f $(IR_DIR)/nbic_top_eco/report.json || { echo "no sign-off run in $(IR_DIR)/nbic_top_eco: make signoff first"; exit 1; }
-	$(PYTHON_EXE) flow/ir_map.py $(IR_DIR)/nbic_top_eco $* $@ --block-lef $(TOP_TILE_LEF)
+	@test -f $(IR_DIR)/nbic_top/report.json || { echo "no sign-off run in $(IR_DIR)/nbic_top: make signoff first"; exit 1; }
+	$(PYTHON_EXE) flow/ir_map.py $(IR_DIR)/nbic_top $* $@ --block-lef $(TOP_TILE_LEF)
 
 $(eval $(call handoff_constraints,nbic_top_eco,$(ECO_FINAL),$(TOP_SDC),$(HANDOFF_MODES_nbic_top),$(TOP_TILE_LEF),build/nbic_tile/nbic_tile_CORNER.lib))
 

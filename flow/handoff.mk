@@ -20,16 +20,16 @@ build/nbic_top/abstract_%.stamp: build/nbic_top/$(FINAL_STAGE_top).stamp FORCE
 # the three corner files hold the same values.
 # Each report takes the time at which its run started, so that a layout
 # written during the run is newer and the run is made again.
-# $(1) level, $(2) design
+# $(1) level, $(2) design, $(3) sign-off configuration, if not the design's
 define extraction
 $(HANDOFF_DIR)/extraction/$(2)/report.json: build/$(2)/$(FINAL_STAGE_$(1)).def
 	mkdir -p $$(@D)
 	touch $$(@D).started
-	signoff run signoff/$(2).toml -j $(SIGNOFF_JOBS) --only parasitics -D layout=$(FINAL_STAGE_$(1)) --out $$(@D) \
+	signoff run signoff/$(if $(3),$(3),$(2)).toml -j $(SIGNOFF_JOBS) --only parasitics -D layout=$(FINAL_STAGE_$(1)) --out $$(@D) \
 	  > $$(@D).log 2>&1 && touch -r $$(@D).started $$@ || { tail -n 20 $$(@D).log; exit 1; }
 endef
 $(eval $(call extraction,tile,nbic_tile))
-$(eval $(call extraction,top,nbic_top))
+$(eval $(call extraction,top,nbic_top,nbic_top_start))
 
 # IR MAPS
 # Sign-off's static drop on each supply net, at the workload's power, drawn
@@ -181,8 +181,8 @@ handoff-tile: $(HANDOFF_INPUTS_tile)
 handoff-top: $(HANDOFF_INPUTS_top)
 	$(call handoff_level,nbic_top,$(FINAL_STAGE_top))
 
-# Release 1.2 hands off the patched top (flow/eco.mk); handoff-top keeps
-# release 1.1's.
+# The shipped top is release 1.2's (flow/eco.mk); handoff-top hands off
+# release 1.1's top, the ECO's start.
 handoff: handoff-tile handoff-top-eco
 
 # CLOCK EDGES BY MODE

@@ -120,13 +120,18 @@ ECO_DIR := build/eco_parasitics
 ECO_MARGINS_tile := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=4
 ECO_MARGINS_top := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=-0.001
 
+# Sign-off's configuration of each design built here: release 1.1's top,
+# the start of release 1.2's ECO, has one of its own (flow/eco.mk).
+SIGNOFF_CONFIG_nbic_tile := signoff/nbic_tile.toml
+SIGNOFF_CONFIG_nbic_top := signoff/nbic_top_start.toml
+
 # $(1) level, $(2) design, $(3) routed stage, $(4) inputs of the stage, $(5)
 # the router's marker report of the routed stage
 define eco_level
 $(ECO_DIR)/$(2).stamp: build/$(2)/$(3).stamp $(if $(filter top,$(1)),$(TILE_LIBS)) FORCE
-	@flow/redo.sh $$@ $(ECO_DIR)/$(2).log build/$(2)/$(3).def signoff/$(2).toml signoff/$(2).limits.toml \
+	@flow/redo.sh $$@ $(ECO_DIR)/$(2).log build/$(2)/$(3).def $(SIGNOFF_CONFIG_$(2)) signoff/$(2).limits.toml \
 	  $(if $(filter top,$(1)),$(TOP_TILE_LEF) $(TILE_LIBS)) build/versions.txt -- \
-	  signoff run signoff/$(2).toml --only parasitics -D layout=$(3) --out $(ECO_DIR)/$(2)
+	  signoff run $(SIGNOFF_CONFIG_$(2)) --only parasitics -D layout=$(3) --out $(ECO_DIR)/$(2)
 
 build/$(2)/$(FINAL_STAGE_$(1)).stamp: private THREADS := 8
 build/$(2)/$(FINAL_STAGE_$(1)).stamp: build/$(2)/$(3).stamp $(ECO_DIR)/$(2).stamp FORCE

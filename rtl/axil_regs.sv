@@ -31,6 +31,7 @@ module axil_regs
   output logic                          seed_src,
   output logic [7:0]                    reset_cycles,
   output logic [7:0]                    fill_cycles,
+  output logic [7:0]                    ramp_timeout,
   output logic                          fft_run,
   output logic [2:0]                    frames_log2,
   output logic [3:0]                    threshold,
@@ -55,7 +56,8 @@ module axil_regs
   input  logic                          rail_good,
   input  logic                          tiles_on,
   input  logic                          fault_held,
-  input  logic                          fault_event
+  input  logic                          fault_event,
+  input  logic                          timeout_event
 );
 
   // WORD ADDRESSES
@@ -77,6 +79,7 @@ module axil_regs
   // DEFAULTS
   localparam logic [7:0]         RESET_CYCLES_INIT = 8'd16;
   localparam logic [7:0]         FILL_CYCLES_INIT  = 8'd24;
+  localparam logic [7:0]         RAMP_TIMEOUT_INIT = 8'd255;
   localparam logic [2:0]         FRAMES_LOG2_INIT  = 3'd4;
   localparam logic [3:0]         THRESHOLD_INIT    = 4'd1;
   localparam logic [K_W-1:0]     K_SEL_INIT        = 2'd2;
@@ -120,9 +123,11 @@ module axil_regs
   logic                irq_en_q;
   logic                seed_src_q;
   logic                rail_fault_q;
+  logic                ramp_fault_q;
   logic                irq_q;
   logic [7:0]          reset_cycles_q;
   logic [7:0]          fill_cycles_q;
+  logic [7:0]          ramp_timeout_q;
   logic                fft_run_q;
   logic [2:0]          frames_log2_q;
   logic [3:0]          threshold_q;
@@ -207,6 +212,7 @@ module axil_regs
       seed_src_q     <= 1'b0;
       reset_cycles_q <= RESET_CYCLES_INIT;
       fill_cycles_q  <= FILL_CYCLES_INIT;
+      ramp_timeout_q <= RAMP_TIMEOUT_INIT;
       fft_run_q      <= 1'b1;
       frames_log2_q  <= FRAMES_LOG2_INIT;
       threshold_q    <= THRESHOLD_INIT;
@@ -224,6 +230,8 @@ module axil_regs
             reset_cycles_q <= wr_data_q[7:0];
           if (wr_strb_q[1])
             fill_cycles_q <= wr_data_q[15:8];
+          if (wr_strb_q[2])
+            ramp_timeout_q <= wr_data_q[23:16];
         end
         ADDR_FFT_CTRL: begin
           if (wr_strb_q[0]) begin
@@ -243,6 +251,7 @@ module axil_regs
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       rail_fault_q <= 1'b0;
+      ramp_fault_q <= 1'b0;
       seed_cmd_q   <= '0;
       irq_q        <= 1'b0;
     end else begin
@@ -250,11 +259,15 @@ module axil_regs
         rail_fault_q <= 1'b1;
       else if (commit && wr_index_q == ADDR_FAULT && wr_strb_q[0] && wr_data_q[0])
         rail_fault_q <= 1'b0;
+      if (timeout_event)
+        ramp_fault_q <= 1'b1;
+      else if (commit && wr_index_q == ADDR_FAULT && wr_strb_q[0] && wr_data_q[1])
+        ramp_fault_q <= 1'b0;
       if (commit && wr_index_q == ADDR_SEED_CMD && wr_strb_q[0])
         seed_cmd_q <= wr_data_q[PAIRS-1:0];
       else
         seed_cmd_q <= '0;
-      irq_q <= rail_fault_q && irq_en_q;
+      irq_q <= (rail_fault_q || ramp_fault_q) && irq_en_q;
     end
   end
 
@@ -306,6 +319,7 @@ module axil_regs
   assign seed_src     = seed_src_q;
   assign reset_cycles = reset_cycles_q;
   assign fill_cycles  = fill_cycles_q;
+  assign ramp_timeout = ramp_timeout_q;
   assign fft_run      = fft_run_q;
   assign frames_log2  = frames_log2_q;
   assign threshold    = threshold_q;
@@ -371,8 +385,8 @@ module axil_regs
       ADDR_ID:         read_word = {ID_CODE, 8'(NOTCHES)};
       ADDR_CTRL:       read_word = {29'd0, seed_src_q, irq_en_q, power_req_q};
       ADDR_STATUS:     read_word = {26'd0, fault_held, tiles_on, rail_good, seq_state};
-      ADDR_FAULT:      read_word = {31'd0, rail_fault_q};
-      ADDR_SEQ_TIMING: read_word = {16'd0, fill_cycles_q, reset_cycles_q};
+      ADDR_FAULT:      read_word = {30'd0, ramp_fault_q, rail_fault_q};
+      ADDR_SEQ_TIMING: read_word = {8'd0, ramp_timeout_q, fill_cycles_q, reset_cycles_q};
       ADDR_FFT_CTRL:   read_word = {24'd0, threshold_q, frames_log2_q, fft_run_q};
       default: begin
       end

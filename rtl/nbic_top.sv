@@ -127,12 +127,14 @@ module nbic_top
   logic       tiles_on;
   logic       fault_held;
   logic       fault_event;
+  logic       timeout_event;
 
   // REGISTER FILE
   logic                         power_req;
   logic                         seed_src;
   logic [7:0]                   reset_cycles;
   logic [7:0]                   fill_cycles;
+  logic [7:0]                   ramp_timeout;
   logic                         fft_run;
   logic [2:0]                   frames_log2;
   logic [3:0]                   threshold;
@@ -228,22 +230,24 @@ module nbic_top
 
   // POWER SEQUENCER
   power_sequencer u_sequencer (
-    .clk          (clk),
-    .rst_n        (rst_sync_n),
-    .test_mode    (test_mode),
-    .rail_good    (rail_good_sync),
-    .power_req    (power_req),
-    .reset_cycles (reset_cycles),
-    .fill_cycles  (fill_cycles),
-    .tile_rail_en (tile_rail_en),
-    .isolate_n    (isolate_n),
-    .tile_rst_n   (tile_rst_n),
-    .bypass_sel   (bypass_sel),
-    .startup_load (startup_load),
-    .state        (seq_state),
-    .tiles_on     (tiles_on),
-    .fault_held   (fault_held),
-    .fault_event  (fault_event)
+    .clk           (clk),
+    .rst_n         (rst_sync_n),
+    .test_mode     (test_mode),
+    .rail_good     (rail_good_sync),
+    .power_req     (power_req),
+    .reset_cycles  (reset_cycles),
+    .fill_cycles   (fill_cycles),
+    .ramp_timeout  (ramp_timeout),
+    .tile_rail_en  (tile_rail_en),
+    .isolate_n     (isolate_n),
+    .tile_rst_n    (tile_rst_n),
+    .bypass_sel    (bypass_sel),
+    .startup_load  (startup_load),
+    .state         (seq_state),
+    .tiles_on      (tiles_on),
+    .fault_held    (fault_held),
+    .fault_event   (fault_event),
+    .timeout_event (timeout_event)
   );
 
   // REGISTER FILE
@@ -273,6 +277,7 @@ module nbic_top
     .seed_src       (seed_src),
     .reset_cycles   (reset_cycles),
     .fill_cycles    (fill_cycles),
+    .ramp_timeout   (ramp_timeout),
     .fft_run        (fft_run),
     .frames_log2    (frames_log2),
     .threshold      (threshold),
@@ -293,7 +298,8 @@ module nbic_top
     .rail_good      (rail_good_sync),
     .tiles_on       (tiles_on),
     .fault_held     (fault_held),
-    .fault_event    (fault_event)
+    .fault_event    (fault_event),
+    .timeout_event  (timeout_event)
   );
 
   // INGRESS SCANNER

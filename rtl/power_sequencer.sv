@@ -7,6 +7,7 @@ module power_sequencer (
   input  logic       power_req,
   input  logic [7:0] reset_cycles,
   input  logic [7:0] fill_cycles,
+  input  logic [7:0] ramp_timeout,  // units of 4,096 cycles, 0 for none
 
   output logic       tile_rail_en,
   output logic       isolate_n,     // low clamps the tile outputs
@@ -17,7 +18,8 @@ module power_sequencer (
   output logic [2:0] state,
   output logic       tiles_on,
   output logic       fault_held,
-  output logic       fault_event    // two clk cycles, so that reg_clk sees it once
+  output logic       fault_event,   // two clk cycles, so that reg_clk sees it once
+  output logic       timeout_event  // the same for a ramp timeout
 );
 
   typedef enum logic [2:0] {
@@ -35,15 +37,20 @@ module power_sequencer (
   localparam logic [7:0] DRAIN_RESET   = 8'd3;
   localparam logic [7:0] DRAIN_STEPS   = 8'd4;
 
-  seq_state_t state_q;
-  seq_state_t state_next;
-  logic [7:0] elapsed_q;     // cycles spent in the state, 1 in its first cycle
-  logic [7:0] elapsed_next;
-  logic       rail_low_seen_q;
-  logic       fault_held_q;
-  logic       fault_now;
-  logic       fault_first_q;
-  logic       fault_event_q;
+  seq_state_t  state_q;
+  seq_state_t  state_next;
+  logic [7:0]  elapsed_q;     // cycles spent in the state, 1 in its first cycle
+  logic [7:0]  elapsed_next;
+  logic [11:0] ramp_step_q;   // cycle within the unit, 0 in RAMP's first cycle
+  logic [7:0]  ramp_units_q;  // units completed in RAMP
+  logic        unit_end;
+  logic        timeout_now;
+  logic        fault_held_q;
+  logic        fault_now;
+  logic        fault_first_q;
+  logic        fault_event_q;
+  logic        timeout_first_q;
+  logic        timeout_event_q;
 
   logic       rail_en_q;
   logic       clamp_q;
@@ -59,17 +66,25 @@ module power_sequencer (
   // RAIL LOSS
   assign fault_now = !rail_good && (state_q inside {RESET, WARM, ON, DRAIN});
 
+  // RAMP TIMEOUT
+  // Rail-good seen in the cycle of the timeout wins, so RESET follows then.
+  assign unit_end    = state_q == RAMP && ramp_step_q == 12'hFFF;
+  assign timeout_now = unit_end && ramp_timeout != 8'd0 && !rail_good
+                       && {1'b0, ramp_units_q} + 9'd1 >= {1'b0, ramp_timeout};
+
   // NEXT STATE
   always_comb begin
     state_next = state_q;
     case (state_q)
       OFF: begin
-        if (power_req && rail_low_seen_q && !fault_held_q)
+        if (power_req && !rail_good && !fault_held_q)
           state_next = RAMP;
       end
       RAMP: begin
         if (rail_good)
           state_next = RESET;
+        else if (timeout_now)
+          state_next = OFF;
       end
       RESET: begin
         if (elapsed_q >= reset_cycles)
@@ -156,29 +171,37 @@ module power_sequencer (
     end
   end
 
-  // RAIL-GOOD LOW SINCE OFF
+  // RAMP COUNT
+  // The unit count stops at its top, so that a timeout switched off during
+  // RAMP never wraps it.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      rail_low_seen_q <= 1'b0;
-    else if (state_q == OFF && state_next == OFF)
-      rail_low_seen_q <= rail_low_seen_q || !rail_good;
-    else
-      rail_low_seen_q <= 1'b0;
+    if (!rst_n || state_q != RAMP) begin
+      ramp_step_q  <= '0;
+      ramp_units_q <= '0;
+    end else begin
+      ramp_step_q <= ramp_step_q + 12'd1;
+      if (unit_end && ramp_units_q != 8'hFF)
+        ramp_units_q <= ramp_units_q + 8'd1;
+    end
   end
 
-  // FAULT HOLD AND EVENT
+  // FAULT HOLD AND EVENTS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fault_held_q  <= 1'b0;
-      fault_first_q <= 1'b0;
-      fault_event_q <= 1'b0;
+      fault_held_q    <= 1'b0;
+      fault_first_q   <= 1'b0;
+      fault_event_q   <= 1'b0;
+      timeout_first_q <= 1'b0;
+      timeout_event_q <= 1'b0;
     end else begin
-      if (fault_now)
+      if (fault_now || timeout_now)
         fault_held_q <= 1'b1;
       else if (!power_req)
         fault_held_q <= 1'b0;
-      fault_first_q <= fault_now;
-      fault_event_q <= fault_now || fault_first_q;
+      fault_first_q   <= fault_now;
+      fault_event_q   <= fault_now || fault_first_q;
+      timeout_first_q <= timeout_now;
+      timeout_event_q <= timeout_now || timeout_first_q;
     end
   end
 
@@ -192,9 +215,10 @@ module power_sequencer (
   assign startup_load = load_q;
 
   // STATUS
-  assign state       = state_q;
-  assign tiles_on    = !bypass_q;
-  assign fault_held  = fault_held_q;
-  assign fault_event = fault_event_q;
+  assign state         = state_q;
+  assign tiles_on      = !bypass_q;
+  assign fault_held    = fault_held_q;
+  assign fault_event   = fault_event_q;
+  assign timeout_event = timeout_event_q;
 
 endmodule

@@ -35,12 +35,12 @@ package nbic_tb_pkg;
   // RESET VALUES AND WRITABLE BITS
   localparam logic [31:0] ID_VALUE           = {24'h4E4249, 8'(NOTCHES)};
   localparam logic [31:0] CTRL_DEFAULT       = 32'h0000_0002;
-  localparam logic [31:0] SEQ_TIMING_DEFAULT = 32'h0000_1810;
+  localparam logic [31:0] SEQ_TIMING_DEFAULT = 32'h00FF_1810;
   localparam logic [31:0] FFT_CTRL_DEFAULT   = 32'h0000_0019;
   localparam logic [31:0] PAIR_CFG_DEFAULT   = 32'h0006_0682;
 
   localparam logic [31:0] CTRL_MASK       = 32'h0000_0007;
-  localparam logic [31:0] SEQ_TIMING_MASK = 32'h0000_FFFF;
+  localparam logic [31:0] SEQ_TIMING_MASK = 32'h00FF_FFFF;
   localparam logic [31:0] FFT_CTRL_MASK   = 32'h0000_00FF;
   localparam logic [31:0] PAIR_CFG_MASK   = 32'h0007_FFF3;
   localparam logic [31:0] SW_SEED_MASK    = 32'h8003_FFFF;
@@ -48,6 +48,15 @@ package nbic_tb_pkg;
   localparam logic [31:0] CTRL_POWER_REQ = 32'h1;
   localparam logic [31:0] CTRL_IRQ_EN    = 32'h2;
   localparam logic [31:0] CTRL_SEED_SRC  = 32'h4;
+
+  localparam logic [31:0] FAULT_RAIL         = 32'h1;
+  localparam logic [31:0] FAULT_RAMP_TIMEOUT = 32'h2;
+
+  localparam logic [31:0] STATUS_RAIL_GOOD  = 32'h08;
+  localparam logic [31:0] STATUS_TILES_ON   = 32'h10;
+  localparam logic [31:0] STATUS_FAULT_HELD = 32'h20;
+
+  localparam int RAMP_UNIT = 4096;  // clk cycles in a unit of RAMP_TIMEOUT
 
   // SEQUENCER STATES
   localparam int STATE_OFF   = 0;
