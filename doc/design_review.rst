@@ -176,8 +176,9 @@ Release 1.2
 One reader worked cases through the ramp timeout and its ECO with the
 requirements, the plan and the released specification. The findings are
 below. Their bench run, ``ramp_timeout``, is listed in
-``designs/nbic_top_eco.json`` and runs its cases in turn; ``+case=NAME``
-runs one alone.
+``designs/nbic_top.json`` and runs its cases in turn; ``+case=NAME``
+runs one alone. E7 came from release 1.2's first release run
+(``runs/release-3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -232,12 +233,13 @@ runs one alone.
      - The reviewer read the top's configuration as naming release 1.1's
        RTL.
      - not a fault
-     - The statement of work keeps a frozen design's RTL and scripts as
-       they are and puts an ECO's RTL and bench changes in ``eco/`` as
-       patches, with a sign-off configuration of its own. ``rtl/`` and
-       ``signoff/nbic_top.toml`` stay release 1.1's, and
-       ``signoff/nbic_top_eco.toml`` names the patched copy.
-     - ``lock``, and both top configurations
+     - The repository holds one design: ``rtl/`` and ``tb/`` are release
+       1.2's and ``signoff/nbic_top.toml`` names them; only the start
+       database comes from release 1.1, built from release 1.1's sources
+       that ``make`` recovers with the reverse patches of ``start/``
+       (``signoff/nbic_top_start.toml`` names that top).
+     - ``lock`` and ``design`` on ``signoff/nbic_top.toml``; ``make
+       start-src`` in CI
    * - E6
      - ``rst_n`` in the cycle after a timeout cuts the two-cycle fault
        event, so ``reg_clk`` may miss it. A rail fault has the same case.
@@ -249,6 +251,20 @@ runs one alone.
        ``rst_fault_before``, ``rst_fault_edge``, ``rst_fault_no_edge`` and
        ``rst_fault_after``: FAULT and ``irq`` at both ``reg_clk`` phases,
        and a register read in the first cycle after the reset
+   * - E7
+     - Sign-off's ``equiv`` of the patched top against a stand-alone
+       synthesis of the new RTL reports 5,494 of 5,509 registers as
+       differing, with no counterexample, and decides none: that synthesis
+       builds logic outside the patch in other ways (890 full adders
+       against 881), so it is not the netlist that the layout implements.
+     - serious
+     - ``files.synth`` is the ECO synthesis, release 1.1's synthesized
+       netlist with the patch's cells added and removed as on the layout
+       (``flow/eco/eco_synth.tcl``), proved equal to the new RTL by the
+       equivalence checker and seen to fail against release 1.1's RTL. The
+       stand-alone synthesis stays as the source of the patch's cones.
+     - sign-off ``equiv`` of the shipped top; ``make equiv-eco-synth`` and
+       ``make equiv-eco-synth-bad`` in ``make signoff``
 
 The run's other cases check the plan's outcomes directly (section *Power
 sequencer*, *Ramp timeout*, and section *Clocks and resets*). Every case

@@ -862,17 +862,21 @@ Release 1.2
 -----------
 
 Release 1.2 adds the ramp timeout to the top as a functional ECO of release
-1.1's layout. As the statement of work asks of an ECO, ``rtl/``, the bench
-and the flow of the released design stay as they are, so ``make`` still
-builds release 1.1's top, and the change stands as patches in ``eco/`` that
-``make eco-src`` applies to a copy. The patched top has its own sign-off
-configuration, ``signoff/nbic_top_eco.toml``, with the top's limits, a
-``[frozen]`` table against release 1.1's repaired top and goals of its own.
+1.1's layout. The repository holds one design: ``rtl/`` and the bench are
+release 1.2's, and the top's sign-off configuration,
+``signoff/nbic_top.toml``, signs off the shipped top with the top's limits,
+a ``[frozen]`` table against release 1.1's repaired top and goals of its
+own. Only the start database comes from release 1.1: ``make`` builds
+release 1.1's top in ``build/nbic_top`` from release 1.1's sources, which it
+recovers from the repository itself by applying the reverse patches of
+``start/`` to a copy of ``rtl/``, ``tb/`` and ``model/`` (``make
+start-src``), so that a clean checkout without history serves.
+``signoff/nbic_top_start.toml`` names that top for the extraction that its
+repair stage reads.
 
-* The patched RTL is synthesized with the released top's settings and
-  proved equal to the patched RTL (``make equiv-eco``). The final patched
-  layout, with scan held off, is proved equal to the patched RTL too
-  (``make equiv-layout-eco``).
+* ``rtl/`` is synthesized stand-alone with the released top's settings and
+  proved equal to the RTL (``make equiv-eco``). This synthesis is the source
+  of the patch's cones.
 * ``flow/eco/cones.tcl`` takes from that synthesis the fan-in cones of the
   new registers and of the sequencer's and ``irq_q``, whose next state the
   patch rewrites. The read data takes its new fields at the flops' inputs
@@ -884,6 +888,21 @@ configuration, ``signoff/nbic_top_eco.toml``, with the top's limits, a
   untouched start net held.
 * ``flow/eco/route.tcl`` routes in detail, and release 1.1's repair stage
   then runs on sign-off's parasitics over every endpoint.
+* The ECO synthesis (``flow/eco/eco_synth.tcl``, ``make eco-synth``) is
+  release 1.1's synthesized netlist with the same cells added and the same
+  start cells removed as the patch applies to the layout, read from the
+  same patch description, with no scan, clock tree or repair cells; the
+  stage fails where its edits differ from the layout's patch record. It is
+  the netlist that the layout implements and ``files.synth`` of the
+  configuration, so sign-off's ``equiv`` compares the patched layout with
+  it. The equivalence checker proves it equal to ``rtl/`` (``make
+  equiv-eco-synth``), and the same proof against release 1.1's RTL ends not
+  equivalent (``make equiv-eco-synth-bad``); both run in ``make signoff``.
+  The stand-alone synthesis builds unchanged arithmetic in other ways (890
+  full adders against 881), so sign-off's ``equiv`` against it left every
+  register undecided (review E7).
+* The final patched layout, with scan held off, is also proved equal to
+  ``rtl/`` by the equivalence checker (``make equiv-layout-eco``).
 
 The record of the patch is ``runs/eco-2.rst``. The tile does not change.
 
