@@ -346,6 +346,17 @@ timer and the setup and hold slack at every port equal those of the flow's
 SDC. It also fails on any file that the constraints read from outside the
 folder.
 
+The top's hand-off netlist is the ECO's final layout. The reference that
+it is proved against is the ECO synthesis (``build/nbic_top_eco/eco_synth.v``,
+``make eco-synth``): release 1.1's synthesized netlist with the patch's cells
+added and removed, without scan, clock tree or repair. Sign-off's ``equiv``
+compares the layout with it, and the equivalence checker proves it equal to
+``rtl/`` (``make equiv-eco-synth``). A chip flow that runs its own
+equivalence check of the top should take that netlist, or ``rtl/`` with
+scan held off, as the golden side; the stand-alone synthesis of ``rtl/``
+builds unchanged arithmetic in other ways and does not pair with the
+layout.
+
 The chip integrates the top's views. The top's netlist instantiates
 ``nbic_tile``, so a netlist simulation or a flat timing run also reads the
 tile's netlist and parasitics, with each tile's SPEF read under its instance
