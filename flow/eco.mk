@@ -184,7 +184,7 @@ check-eco-frozen: $(ECO_BUILD)/11_eco_patch.stamp
 # folder of its own, with the patch's netlist, its scan record and its
 # bench.
 ECO_CHECK_VARS = FINAL_NETLIST_top=$(ECO_FINAL).v
-ECO_TB_FILES = $(filter-out %/tb/nbic_tb.sv,$(shell python3 -c 'import json, sys; \
+ECO_TB_FILES = $(filter-out tb/nbic_tb.sv %/tb/nbic_tb.sv,$(shell python3 -c 'import json, sys; \
   print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/nbic_top.json 2>/dev/null))
 $(eval $(call extraction,top_eco,nbic_top_eco,nbic_top))
 
