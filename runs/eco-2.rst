@@ -20,6 +20,15 @@ changes stand as patches in ``eco/`` (``ramp_timeout_rtl.patch``,
 configuration, ``signoff/nbic_top_eco.toml``, with the top's limits, a
 ``[frozen]`` table against the start and goals of its own.
 
+From commit 347dcc7 the patches are applied in the repository: ``rtl/`` and
+``tb/`` hold release 1.2's sources, ``signoff/nbic_top.toml`` (the former
+``nbic_top_eco.toml``) signs off the shipped top, and release 1.1's sources
+for the start are recovered by the reverse patches of ``start/``, which
+``make start-src`` applies to a copy in ``build/nbic_top/src``;
+``signoff/nbic_top_start.toml`` (the former ``nbic_top.toml``) names release
+1.1's top. The runs below were made before that change, under the old
+names; the start and the ECO rebuild byte for byte after it.
+
 Synthesis and proof
 -------------------
 
@@ -219,9 +228,10 @@ the FFT's among it, into other cells, so that the check has to prove those
 cones afresh. The equivalence checker, pairing the two syntheses register by register,
 finds 21 registers that differ and leaves 18 undecided; the 16 that it
 lists are all read data bits and sequencer registers that the patch
-rewrites. The check stands in ``signoff/pending`` as a tool
-row, with ``make equiv-layout-eco`` (below), ``make equiv-eco`` and the
-``rtl`` check standing in.
+rewrites. The check stood in ``signoff/pending`` as a tool
+row until commit 347dcc7, with ``make equiv-layout-eco`` (below), ``make
+equiv-eco`` and the ``rtl`` check standing in; its reference was the
+cause, not the check (*ECO synthesis*, below).
 
 A proof by the equivalence checker of the patched layout against the patched RTL was first
 tried and withdrawn: in replace mode the top's scan-enable pipeline register
@@ -254,6 +264,45 @@ release 1.1's RTL (``make equiv-layout-eco-bad``) ended NOT-EQUIVALENT
 (exit 1), with ``tile_rail_en`` the first output found to differ. The proof
 says nothing of scan, whose shift and capture the scan checks cover, and
 nothing of glitches.
+
+ECO synthesis
+-------------
+
+The stand-alone synthesis of the new RTL is not the netlist that the
+layout implements: outside the patch it builds the arithmetic in other ways
+(above), while the layout keeps release 1.1's. From commit 347dcc7 the
+shipped top's ``files.synth`` is the ECO synthesis
+(``flow/eco/eco_synth.tcl``, ``make eco-synth``): release 1.1's synthesized
+netlist with the edits of the patch, read from the same patch description
+(``reports/cones.tcl`` and the read fields of ``flow/eco/settings.tcl``),
+and no scan, clock tree or repair cells. The new flops keep synthesis's
+plain flops. The stage holds its edits to the layout's patch record
+(``runs/eco-2-patch.txt``) and fails where they differ. In the working
+tree's build it added 343 cells (the 36 flops, 278 cone cells and 29 read
+gates) and removed 103 of release 1.1's synthesis, the same 103 start cells
+that the layout's patch removed; the layout's patch removed 5 more, which
+only the layout had (``load_slew28117`` and four others, repair buffers of
+release 1.1), and its own repair took out 2 of the cone's cells
+(``eco__24392_``, an inverter, and ``eco__26282_``, an INVx8), which the
+ECO synthesis keeps. It holds 21,920 cells.
+
+- ``make equiv-eco-synth``: the equivalence checker proves the ECO
+  synthesis equal to the new RTL, with the tiles as boxes and the hints of
+  both syntheses: EQUIVALENT, no point undecided, 41 s on four threads.
+- ``make equiv-eco-synth-bad``: the same proof against release 1.1's RTL
+  ends NOT-EQUIVALENT (exit 1), as it must.
+- Sign-off's ``equiv`` of the patched layout against the ECO synthesis
+  (``signoff run --only equiv`` in the working tree at commit 98ab319 with
+  ``files.synth`` changed, on the layout of DEF MD5
+  6adcad2c87fcef63679533b8aac79301): 6 of 6 items passed in 116 s, with
+  the note that nothing failed under the pending row. The row was then
+  removed.
+
+Both proofs run in ``make signoff``. From the same commit, ``rtl/`` and
+``tb/`` hold release 1.2's sources and release 1.1's top, the start, is
+built from a copy with the reverse patches of ``start/``; its synthesis,
+repaired layout (DEF MD5 ef19b74448372ac6b2432c60b15a5179), the ECO's
+routed layout and the final layout rebuilt byte for byte as before.
 
 Release run
 -----------

@@ -13,33 +13,29 @@ is ASAP7 at 800 MHz, timed at SS 0.63 V 100 C with 5% OCV.
 This is release 1.2. It adds a programmable ramp timeout to the power
 sequencer (`doc/plan.rst`, section *Power sequencer*, *Ramp timeout*), so
 that a tile rail that never comes good no longer holds the sequencer until
-`rst_n`. The change is a functional ECO of release 1.1's signed-off top, as
-the statement of work asks of an ECO: `rtl/`, the bench and the flow stay
-release 1.1's and still build its top, the RTL and bench changes stand as
-patches in `eco/`, and the patched top (`build/nbic_top_eco`) has its own
-sign-off configuration, `signoff/nbic_top_eco.toml`, with a `[frozen]`
-table against release 1.1's top (`doc/plan.rst`, section *Release 1.2*;
-`runs/eco-2.rst`). The tile does not change.
+`rst_n`. The change is a functional ECO of release 1.1's signed-off top
+(`doc/plan.rst`, section *Release 1.2*; `runs/eco-2.rst`). The repository
+holds one design: `rtl/` and `tb/` are release 1.2's sources, and
+`signoff/nbic_top.toml` signs off the shipped top, the ECO's final layout
+in `build/nbic_top_eco`, with a `[frozen]` table against release 1.1's
+repaired top. Only that start database comes from release 1.1: `make`
+builds it in `build/nbic_top` from release 1.1's sources, which it
+recovers from the repository itself by applying the reverse patches of
+`start/` to a copy (`make start-src`), so a clean checkout without history
+serves; `signoff/nbic_top_start.toml` names that top for its repair
+stage's extraction. The tile does not change.
 
-Release 1.1 stays signed off (`runs/release-2.rst`). Release 1.2 is not
-signed off. Its release run, one `make signoff SIGNOFF_ARGS=--release` on a
-clean clone of commit e3257b4 beside the locked files (`runs/release-3.rst`),
-gave SIGNOFF PASS for the tile and for release 1.1's top, and SIGNOFF FAIL
-for the patched top on `equiv` alone. That check stands in
-`signoff/pending` as a tool row (it reports 5,494 of the 5,509 registers of
-the new synthesis as differing, with no counterexample), and a release
-allows nothing open. Every other check of the patched top passed there,
-`frozen`, `lock`, `rtl` and `record` among them, and so did all of the
-project's own checks. Standing in for `equiv`, the equivalence checker
-proves the patched top's final layout, with scan held off, equal to the
-patched RTL (`make equiv-layout-eco`, added after the release commit and
-run on a layout of the same DEF), as it proves the new synthesis equal to
-it (`make equiv-eco`). The figures below are those of the recorded whole
-runs, which each release run's `record` check found within tolerance: the
-tile's tile-route-6 (`runs/signoff-tile-3.rst`), the top 1.1's top-route-19
-(`runs/signoff-top-3.rst`) and the patched top's top-eco-2
-(`runs/signoff-top-eco-1.rst`, run at commit 44d6877), all in
-`runs/signoff.csv`; other figures name their run.
+The reference of sign-off's `equiv` on the shipped top is the ECO
+synthesis (`flow/eco/eco_synth.tcl`): release 1.1's synthesized netlist
+with the patch's cells added and removed as on the layout, without scan,
+clock tree or repair, which the equivalence checker proves equal to `rtl/`
+(`make equiv-eco-synth`) and sees fail against release 1.1's RTL (`make
+equiv-eco-synth-bad`). Against the stand-alone synthesis of the new RTL,
+which builds unchanged arithmetic in other ways, the check had decided no
+register, which kept release 1.2 from sign-off in its first release run
+(`runs/release-3.rst`; design review E7).
+
+Release 1.1 stays signed off (`runs/release-2.rst`). RELEASE_STATUS
 
 | target | limit | tile 1.1 and 1.2 | top 1.2 | top 1.1 | run |
 |---|---|---|---|---|---|
@@ -66,47 +62,30 @@ tile's tile-route-6 (`runs/signoff-tile-3.rst`), the top 1.1's top-route-19
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review with the rows of release 1.2 (`doc/design_review.rst`), the reference
-models, the RTL of both levels (frozen at dd3a488) and release 1.2's patch
-of the top (`eco/`), the testbench with coverage and mutants at their bars
-and release 1.2's bench patch with its `ramp_timeout` run of 23 cases,
-constraints for every mode, both levels of release 1.1 from RTL to a GDS
-that passes every sign-off check (recorded runs of both, and the release
-runs `runs/release-2.rst` and `runs/release-3.rst`), release 1.2's ECO of
-the top from release 1.1's repaired database to a GDS that passes every sign-off check but `equiv`
-(`runs/eco-2.rst`, `runs/signoff-top-eco-1.rst`), under the release bars too
-(`runs/release-3.rst`), with its layout proved equal to the patched RTL with
-scan held off (`make equiv-layout-eco`), the repair stage after
-routing at both levels (`runs/eco-1.rst`), the scan structure, allowed
-structure and the scan-data exception with its assertion
+models, the RTL of both levels in `rtl/` (frozen at dd3a488, with release
+1.2's change of the top), the testbench in `tb/` with coverage and mutants
+at their bars and its `ramp_timeout` run of 23 cases, constraints for every
+mode, both levels of release 1.1 from RTL to a GDS that passes every
+sign-off check (recorded runs of both, and the release run
+`runs/release-2.rst`), release 1.2's ECO of the top from release 1.1's
+repaired database to a GDS (`runs/eco-2.rst`), the ECO synthesis with its
+proof against `rtl/` and its failing case, the proof of the shipped top's
+final layout with scan held off (`make equiv-layout-eco`), the repair stage
+after routing at both levels (`runs/eco-1.rst`), the scan structure,
+allowed structure and the scan-data exception with its assertion
 (`runs/scan-1.rst`), the cell and power recovery of release 1.1
 (`runs/recovery-1.rst` to `runs/recovery-4.rst`), the project's own checks
-on the final databases of both tops (scan shift with launch-off-shift
-capture, four-state reset check, flat timing, SLVT share, floorplan checks,
-power-cycle acceptance), hand-off views of the tile and of release 1.2's
-top whose constraints read nothing outside the hand-off folder (`make
-handoff`; `make handoff-check` passed on the tile's three modes and the
-patched top's four at SS), IR maps and the integration notes
-(`doc/integration.rst`).
+on the final databases (scan shift with launch-off-shift capture,
+four-state reset check, flat timing, SLVT share, floorplan checks,
+power-cycle acceptance), hand-off views of the tile and of the shipped top
+whose constraints read nothing outside the hand-off folder (`make handoff`;
+`make handoff-check` passed on the tile's three modes and the top's four
+at SS), IR maps and the integration notes (`doc/integration.rst`).
+`signoff/pending` is empty.
 
 Open:
 
-- Release 1.2 is not signed off. Sign-off's `equiv` check of the patched top
-  reports 5,494 of its 5,509 registers as differing from the new synthesis
-  with no counterexample, and does so for release 1.1's unpatched layout
-  too; its ABC step decides none of its miter's outputs, even with
-  `patience = 4`, and the release run gave the same 5,494 registers. The
-  new synthesis maps logic far from the patch into other cells than
-  release 1.1's (890 full adders against 881), so the check's miter
-  compares arithmetic built in different ways. It stands in
-  `signoff/pending` as a tool row, and under the release bars it fails the
-  patched top's run. Standing in: the equivalence checker proves the final patched layout equal to the patched
-  RTL with every scan flop's SE pin tied low in the proof's netlist (`make
-  equiv-layout-eco`; against release 1.1's RTL the same proof fails, `make
-  equiv-layout-eco-bad`), and proves the new synthesis equal to the same
-  RTL (`make equiv-eco`); sign-off's `rtl` check passes the patched layout
-  against the patched RTL, with 124 of 17,494 points on 20,000 random
-  cycles rather than a proof. The proof of the layout says
-  nothing of scan, which the scan checks cover, or of glitches.
+OPEN_RELEASE
 - `reg_rst_event`, one of the bench's `ramp_timeout` cases, cannot tell an
   event lost in the reset from one taken just before it.
 - In the tile's `shift` mode, OpenROAD's timer passes no rising edge
@@ -126,13 +105,13 @@ Open:
   edge channels (`runs/recovery-3.rst`).
 - The register tree of the top is delayed at its root by six buffer stages
   so that the tile clock trunk can reach the far tiles early enough
-  (`runs/recovery-2.rst`). The patched top's worst setup path crosses from
+  (`runs/recovery-2.rst`). The shipped top's worst setup path crosses from
   that later reg_clk into the sequencer.
-- CI passed 15 of 15 checks on a clean clone at commit 9babd7e in 42
-  minutes on this machine. On a clean clone of commit 87aa1b5, `.ci/run`
-  with four sign-off sessions in place of eight, run beside the release
-  run at lower priority, passed 15 of 15 in 52 minutes. Later commits
-  change documents and records only.
+- Sign-off's `rtl` check rests 505 of the tile's compare points and 124 of
+  the shipped top's 17,494 on random cycles rather than a proof; the
+  project's own proofs cover the placed tile, the ECO synthesis and the
+  shipped top's layout with scan held off.
+CI_STATUS
 
 ## Using it
 
@@ -143,17 +122,19 @@ the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: benches, coverage and mutants of the tile, the top and release 1.2's top, the tile through placement with its placed checks, the equivalence proofs of the placed tile and of release 1.2's synthesized top, early sign-off of all three, the tile's scan checks with the failing launch-off-shift case, the floorplan checks |
-| `make synth` | netlists of both levels in `build/` |
-| `make final-tile final-top` | each level to its routed database, GDS and views |
-| `make eco-src synth-eco equiv-eco final-eco` | release 1.2's top: the patched sources, their synthesis and its proof against the patched RTL, and the ECO of release 1.1's top to its routed database and GDS (`flow/eco.mk`) |
-| `make check-eco-frozen xcheck-eco scan-top-eco flat-timing-eco check-slvt-eco check-floorplan-top-eco acceptance-eco` | the `[frozen]` list against the patch, and the project's own checks on the patched top |
-| `make equiv-layout-eco equiv-layout-eco-bad` | the proof of the patched top's final layout, with scan held off, against the patched RTL, and the same proof failing against release 1.1's RTL |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and UPF of the tile and of release 1.2's top in `build/handoff/` (`make handoff-top` gives release 1.1's) |
+| `make ci` | the test command: benches, coverage and mutants of the tile and of the shipped top, release 1.1's sources recovered from `start/`, the tile through placement with its placed checks, the equivalence proofs of the placed tile and of the shipped top's stand-alone synthesis, early sign-off of the tile and the top, the tile's scan checks with the failing launch-off-shift case, the floorplan checks |
+| `make synth` | netlists of the tile and of release 1.1's top, the ECO's start |
+| `make final-tile final-top` | the tile and release 1.1's top to their routed databases, GDS and views |
+| `make start-src` | release 1.1's sources in `build/nbic_top/src`, from `rtl/`, `tb/` and `model/` with the reverse patches of `start/` |
+| `make synth-eco equiv-eco final-eco` | the shipped top: the stand-alone synthesis of `rtl/` and its proof, and the ECO of release 1.1's top to its routed database and GDS (`flow/eco.mk`) |
+| `make eco-synth equiv-eco-synth equiv-eco-synth-bad` | the ECO synthesis, the reference of sign-off's `equiv` on the shipped top, its proof against `rtl/`, and the same proof failing against release 1.1's RTL |
+| `make check-eco-frozen xcheck-eco scan-top-eco flat-timing-eco check-slvt-eco check-floorplan-top-eco acceptance-eco` | the `[frozen]` list against the patch, and the project's own checks on the shipped top |
+| `make equiv-layout-eco equiv-layout-eco-bad` | the proof of the shipped top's final layout, with scan held off, against `rtl/`, and the same proof failing against release 1.1's RTL |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and UPF of the tile and of the shipped top in `build/handoff/` (`make handoff-top` gives release 1.1's) |
 | `make handoff-check handoff-check-bad` | each mode of the hand-off SDC at SS against the flow's SDC on the final layout, with no file read from outside the hand-off folder, and the same check failing on two bad folders |
-| `make clock-edges` | registers with and without a rising clock edge in each mode at SS in OpenROAD's timer, for the tile and release 1.2's top, in `build/clock_edges/` |
-| `make signoff` | the `signoff` runs of the tile, release 1.1's top and release 1.2's top, and the project's own checks on the final databases, with one summary; fails on any failure. `SIGNOFF_ARGS=--release` applies the release bars to the three runs; `--record` belongs to a run of its own, since a release compares its figures with the record |
-| `make xcheck scan-tile scan-top flat-timing check-slvt acceptance` | the project's own checks: reset X-check, scan shift with launch-off-shift capture, flat timing across the levels, SLVT share, power-cycle acceptance |
+| `make clock-edges` | registers with and without a rising clock edge in each mode at SS in OpenROAD's timer, for the tile and the shipped top, in `build/clock_edges/` |
+| `make signoff` | the `signoff` runs of the tile and of the shipped top, and the project's own checks on their final databases, with one summary; fails on any failure. `SIGNOFF_ARGS=--release` applies the release bars to both runs; `--record` belongs to a run of its own, since a release compares its figures with the record |
+| `make xcheck scan-tile scan-top flat-timing check-slvt acceptance` | the project's own checks on the tile and on release 1.1's top |
 | `make acceptance-sdf` | the power-cycle acceptance with routed delays at SS, about 75 minutes, outside `make signoff` |
 | `make cell-growth ir-maps` | cell counts by kind, and the IR maps from the sign-off runs |
 | `python3 flow/power_by_kind.py build/signoff/<design>/power/instances.tsv [nbic_tile]` | power of a level by kind of cell, from a sign-off run's instance table |
@@ -166,10 +147,11 @@ cache folder.
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `rtl/` | SystemVerilog of both levels, one module per file |
+| `rtl/` | SystemVerilog of both levels, release 1.2, one module per file |
 | `model/` | bit-accurate reference models |
 | `tb/`, `tests/` | testbench and tile bench, unit tests and the project's own checks |
-| `eco/` | release 1.2's RTL and bench changes, as patches to `rtl/` and `tb/` |
+| `designs/` | design descriptions of the tile, the shipped top and release 1.1's top, the ECO's start |
+| `start/` | release 1.1's RTL and bench, as reverse patches of release 1.2's change to `rtl/` and `tb/` |
 | `flow/` | constraints, floorplan, scan, placement, routing and check scripts, UPF |
 | `signoff/` | sign-off configurations, the locked limits, pending items |
 | `tools/` | everything that names the implementation tools |
