@@ -23,37 +23,37 @@ nbic_top,bench_pair_samples_per_cycle,1
 nbic_top,bench_sample_latency_cycles,16
 nbic_top,bench_workload_window_end_ns,7649
 nbic_top,bench_workload_window_start_ns,2649
-nbic_top,cell_area_um2,4440.72
+nbic_top,cell_area_um2,4471.18
 nbic_top,core_area_um2,81461.4
 nbic_top,die_area_um2,81461.4
 nbic_top,excepted_endpoints,232
 nbic_top,exceptions,15
-nbic_top,hold_slack_ns,0.004681
+nbic_top,hold_slack_ns,0.00478
 nbic_top,max_delays_ns,1.25
 nbic_top,multicycles,7
 nbic_top,period_ns,1.25
-nbic_top,power_mw,67.4006
-nbic_top,setup_slack_ns,0.071283
-nbic_top,synth_cells,21672
-nbic_top,timed_endpoints,58606
-nbic_top,wire_length_um,460224
-nbic_top_eco,bench_converge_d0_worst_residual_db,-53.2
-nbic_top_eco,bench_converge_d31_worst_residual_db,-51.7
-nbic_top_eco,bench_pair_samples_per_cycle,1
-nbic_top_eco,bench_sample_latency_cycles,16
-nbic_top_eco,bench_workload_window_end_ns,7649
-nbic_top_eco,bench_workload_window_start_ns,2649
-nbic_top_eco,cell_area_um2,4471.18
-nbic_top_eco,core_area_um2,81461.4
-nbic_top_eco,die_area_um2,81461.4
-nbic_top_eco,excepted_endpoints,232
-nbic_top_eco,exceptions,15
-nbic_top_eco,hold_slack_ns,0.00478
-nbic_top_eco,max_delays_ns,1.25
-nbic_top_eco,multicycles,7
-nbic_top_eco,period_ns,1.25
-nbic_top_eco,power_mw,67.4329
-nbic_top_eco,setup_slack_ns,0.048463
-nbic_top_eco,synth_cells,21789
-nbic_top_eco,timed_endpoints,58956
-nbic_top_eco,wire_length_um,462934
+nbic_top,power_mw,67.4329
+nbic_top,setup_slack_ns,0.048463
+nbic_top,synth_cells,21912
+nbic_top,timed_endpoints,58956
+nbic_top,wire_length_um,462934
+nbic_top_start,bench_converge_d0_worst_residual_db,-53.2
+nbic_top_start,bench_converge_d31_worst_residual_db,-51.7
+nbic_top_start,bench_pair_samples_per_cycle,1
+nbic_top_start,bench_sample_latency_cycles,16
+nbic_top_start,bench_workload_window_end_ns,7649
+nbic_top_start,bench_workload_window_start_ns,2649
+nbic_top_start,cell_area_um2,4440.72
+nbic_top_start,core_area_um2,81461.4
+nbic_top_start,die_area_um2,81461.4
+nbic_top_start,excepted_endpoints,232
+nbic_top_start,exceptions,15
+nbic_top_start,hold_slack_ns,0.004681
+nbic_top_start,max_delays_ns,1.25
+nbic_top_start,multicycles,7
+nbic_top_start,period_ns,1.25
+nbic_top_start,power_mw,67.4006
+nbic_top_start,setup_slack_ns,0.071283
+nbic_top_start,synth_cells,21672
+nbic_top_start,timed_endpoints,58606
+nbic_top_start,wire_length_um,460224

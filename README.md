@@ -35,7 +35,18 @@ which builds unchanged arithmetic in other ways, the check had decided no
 register, which kept release 1.2 from sign-off in its first release run
 (`runs/release-3.rst`; design review E7).
 
-Release 1.1 stays signed off (`runs/release-2.rst`). RELEASE_STATUS
+Release 1.1 stays signed off (`runs/release-2.rst`). Release 1.2's
+recorded whole run of the shipped top under `signoff/nbic_top.toml`
+(`runs/signoff-top-4.rst`, at commit 082759a) passed every check, `equiv`
+and `frozen` among them, but `levels`, which failed on a copied tile
+report and passed once the tile's own run had been made in the same tree.
+Release 1.2's release run is pending.
+
+The figures below are those of the recorded whole runs: the tile's
+tile-route-6 (`runs/signoff-tile-3.rst`), the shipped top's top-eco-2
+(`runs/signoff-top-4.rst`) and release 1.1's top's top-route-19
+(`runs/signoff-top-3.rst`), all in `runs/signoff.csv`; other figures name
+their run.
 
 | target | limit | tile 1.1 and 1.2 | top 1.2 | top 1.1 | run |
 |---|---|---|---|---|---|
@@ -85,7 +96,7 @@ at SS), IR maps and the integration notes (`doc/integration.rst`).
 
 Open:
 
-OPEN_RELEASE
+- Release 1.2 has no release run yet.
 - `reg_rst_event`, one of the bench's `ramp_timeout` cases, cannot tell an
   event lost in the reset from one taken just before it.
 - In the tile's `shift` mode, OpenROAD's timer passes no rising edge
@@ -111,7 +122,10 @@ OPEN_RELEASE
   the shipped top's 17,494 on random cycles rather than a proof; the
   project's own proofs cover the placed tile, the ECO synthesis and the
   shipped top's layout with scan held off.
-CI_STATUS
+- CI passed 14 of 14 checks on a clean clone of commit c0d9574 in 35
+  minutes on this machine, beside a sign-off run; later commits change a
+  bench filter of the acceptance targets (outside CI), records and
+  documents. The 20 minutes aimed at are not met.
 
 ## Using it
 
