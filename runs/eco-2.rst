@@ -309,4 +309,6 @@ Release run
 
 The release run of release 1.2, with ``--release`` on a clean clone of
 commit e3257b4, is recorded in ``runs/release-3.rst``: the patched top
-passed every check but ``equiv`` there.
+passed every check but ``equiv`` there. The second, on a clean clone of commit 75ac1f0 with
+the ECO synthesis as the reference of ``equiv``, gave SIGNOFF PASS on the
+tile and the shipped top (``runs/release-4.rst``).

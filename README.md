@@ -35,16 +35,21 @@ which builds unchanged arithmetic in other ways, the check had decided no
 register, which kept release 1.2 from sign-off in its first release run
 (`runs/release-3.rst`; design review E7).
 
-Release 1.1 stays signed off (`runs/release-2.rst`). Release 1.2's
-recorded whole run of the shipped top under `signoff/nbic_top.toml`
-(`runs/signoff-top-4.rst`, at commit 082759a) passed every check, `equiv`
-and `frozen` among them, but `levels`, which failed on a copied tile
-report and passed once the tile's own run had been made in the same tree.
-Release 1.2's release run is pending.
+Release 1.2 is signed off at commit 75ac1f0: one `make signoff
+SIGNOFF_ARGS=--release` on a clean clone of that commit beside the locked
+files, built from an empty folder, gave SIGNOFF PASS for the tile and for
+the shipped top under the release bars, with `lock` passing in both and
+`frozen` (7 of 7, not N/A), `equiv` (6 of 6) and `rtl` passing on the top,
+and all 18 of the project's own checks passed (`runs/release-4.rst`). The
+final DEFs are those of the first release run at e3257b4 (tile
+c347e933d664eec9831613f818a022fe, shipped top
+6adcad2c87fcef63679533b8aac79301). Release 1.1 stays signed off
+(`runs/release-2.rst`); its figures stand beside release 1.2's below.
 
 The figures below are those of the recorded whole runs: the tile's
 tile-route-6 (`runs/signoff-tile-3.rst`), the shipped top's top-eco-2
-(`runs/signoff-top-4.rst`) and release 1.1's top's top-route-19
+(`runs/signoff-top-4.rst`, recorded at commit 082759a; its power with
+the tiles after the tile's own run) and release 1.1's top's top-route-19
 (`runs/signoff-top-3.rst`), all in `runs/signoff.csv`; other figures name
 their run.
 
@@ -67,7 +72,7 @@ their run.
 | placed cells | 226,000 in all, about 220,000 planned | 24,339 | 28,836; 223,548 in all | 28,581; 223,293 in all | `make cell-growth`, `doc/plan.rst` |
 | SLVT share | 35% | 10.2% | 4.7% | 4.7% | `make check-slvt check-slvt-eco` |
 | line and branch coverage | 90% | 98.5% and 97.7% | 98.8% and 97.1% | 98.8% and 96.7% | sign-off coverage |
-| mutants caught | 85% of drawn, 70% of control | 30 of 30, 20 of 20 by the main bench alone (`runs/mutants-1.rst`), also in the release run, so tile mutants 17, 23, 104 and 111 are caught there (`runs/release-3.rst`) | 28 of 30, 20 of 20; none drawn in the new logic in top-eco-2, one (95) in the release run, caught; 13 of 13 made by hand caught (`runs/eco-2.rst`) | 28 of 30, 20 of 20 | sign-off mutants |
+| mutants caught | 85% of drawn, 70% of control | 30 of 30, 20 of 20 by the main bench alone (`runs/mutants-1.rst`), also in the release run, so tile mutants 17, 23, 104 and 111 are caught there (`runs/release-3.rst`) | 28 of 30, 20 of 20, also by the main bench alone in the release run (`runs/release-4.rst`); 13 of 13 made by hand caught (`runs/eco-2.rst`) | 28 of 30, 20 of 20 | sign-off mutants |
 
 ## What is closed and what is open
 
@@ -79,7 +84,9 @@ at their bars and its `ramp_timeout` run of 23 cases, constraints for every
 mode, both levels of release 1.1 from RTL to a GDS that passes every
 sign-off check (recorded runs of both, and the release run
 `runs/release-2.rst`), release 1.2's ECO of the top from release 1.1's
-repaired database to a GDS (`runs/eco-2.rst`), the ECO synthesis with its
+repaired database to a GDS that passes every sign-off check under the
+release bars with the tile (`runs/eco-2.rst`, `runs/signoff-top-4.rst`,
+`runs/release-4.rst`), the ECO synthesis with its
 proof against `rtl/` and its failing case, the proof of the shipped top's
 final layout with scan held off (`make equiv-layout-eco`), the repair stage
 after routing at both levels (`runs/eco-1.rst`), the scan structure,
@@ -96,7 +103,6 @@ at SS), IR maps and the integration notes (`doc/integration.rst`).
 
 Open:
 
-- Release 1.2 has no release run yet.
 - `reg_rst_event`, one of the bench's `ramp_timeout` cases, cannot tell an
   event lost in the reset from one taken just before it.
 - In the tile's `shift` mode, OpenROAD's timer passes no rising edge
@@ -122,10 +128,13 @@ Open:
   the shipped top's 17,494 on random cycles rather than a proof; the
   project's own proofs cover the placed tile, the ECO synthesis and the
   shipped top's layout with scan held off.
-- CI passed 14 of 14 checks on a clean clone of commit c0d9574 in 35
-  minutes on this machine, beside a sign-off run; later commits change a
-  bench filter of the acceptance targets (outside CI), records and
-  documents. The 20 minutes aimed at are not met.
+- The power-cycle acceptance with routed delays at SS (`make
+  acceptance-sdf-eco`, about 75 minutes, outside `make signoff`) was not
+  run again at the release; it passed on the same layout (`runs/eco-2.rst`).
+- CI passed 14 of 14 checks on a clean clone of commit 75ac1f0 in 36
+  minutes on this machine, beside the release run at the lowest priority;
+  later commits change records and documents. The 20 minutes aimed at are
+  not met.
 
 ## Using it
 
