@@ -4,6 +4,7 @@ module ingress_fft
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         table_rst_n,
   input  logic [PAIRS*X_W-1:0]         in_data,
   input  logic [PAIRS-1:0]             in_valid,
   input  logic                         run,
@@ -56,12 +57,15 @@ module ingress_fft
   logic       accept;
   logic       pick_done;
   logic       finish;
+  logic       move;
+  logic       pass_over;
   logic [1:0] tag_accumulate;
   logic [1:0] tag_first;
   logic [1:0] tag_last;
 
   assign frame_start     = take && taken_count[4:0] == 5'd0;
   assign finish          = pick_done && run;
+  assign move            = finish || pass_over;
   assign accept          = frame_start && feeding;
   assign frames_log2_now = frame_count == '0 ? frames_log2 : frames_log2_held;
   assign last_frame      = frame_count == 7'((8'd1 << frames_log2_now) - 8'd1);
@@ -75,7 +79,7 @@ module ingress_fft
     end else if (!run) begin
       feeding     <= 1'b1;
       frame_count <= '0;
-    end else if (finish) begin
+    end else if (move) begin
       pair        <= pair + 3'd1;
       feeding     <= 1'b1;
       frame_count <= '0;
@@ -91,7 +95,7 @@ module ingress_fft
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !run) begin
+    if (!rst_n || !run || pass_over) begin
       tag_accumulate <= '0;
       tag_first      <= '0;
       tag_last       <= '0;
@@ -203,7 +207,7 @@ module ingress_fft
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !run) begin
+    if (!rst_n || !run || pass_over) begin
       block_accumulate <= 1'b0;
       block_first      <= 1'b0;
       block_last       <= 1'b0;
@@ -261,12 +265,34 @@ module ingress_fft
     .seed_valid (pick_valid)
   );
 
+  // SILENT PAIR
+  // A pair that gives no sample for SILENT_CYCLES cycles is passed over
+  // without a table write, so that pairs without a link never hold up the
+  // scan of the others. The count stops while the peak pick runs, because
+  // the pick needs no samples.
+  localparam int SILENT_CYCLES = 1024;
+  localparam int SILENT_W      = $clog2(SILENT_CYCLES);
+
+  logic [SILENT_W-1:0] silent_count;
+
+  assign pass_over = run && !take && !picking && silent_count == SILENT_W'(SILENT_CYCLES - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run || take || picking || move) begin
+      silent_count <= '0;
+    end else begin
+      silent_count <= silent_count + SILENT_W'(1);
+    end
+  end
+
   // SEED TABLE
+  // The table takes the register domain's reset, so that rst_n alone keeps
+  // the seeds of the last sweep for the start-up load that follows it.
   logic [NOTCHES*A_W-1:0] table_a [PAIRS];
   logic [NOTCHES-1:0]     table_valid [PAIRS];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!table_rst_n) begin
       for (int p = 0; p < PAIRS; p++) begin
         table_a[p]     <= '0;
         table_valid[p] <= '0;

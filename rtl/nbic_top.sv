@@ -313,6 +313,7 @@ module nbic_top
   ingress_fft u_fft (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .table_rst_n (reg_rst_sync_n),
     .in_data     (sample_data),
     .in_valid    (sample_valid),
     .run         (fft_run),

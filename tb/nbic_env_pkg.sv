@@ -144,9 +144,10 @@ package nbic_env_pkg;
     endfunction
 
     // Whether the register port must refuse transfers at the next clk edge.
+    // A pulse that ends before hold_from leaves no edge that must be refused.
     function bit port_held(logic pin, longint hold_from, longint hold_to);
       if (vif.cycle + 1 < hold_from) return 0;
-      if (pin === 1'b1 && hold_to > hold_from && vif.cycle + 1 > hold_to) return 0;
+      if (pin === 1'b1 && vif.cycle + 1 > hold_to) return 0;
       return 1;
     endfunction
 
@@ -516,14 +517,18 @@ package nbic_env_pkg;
       wait_cycles(TOP_LATENCY + MAX_DELAY + 4);
     endtask
 
-    task bring_up();
+    task reset_both();
       rst_request     = 1;
       reg_rst_request = 1;
-      engine_on       = 1;
       wait_cycles(20);
       rst_request     = 0;
       reg_rst_request = 0;
       wait_cycles(8);
+    endtask
+
+    task bring_up();
+      engine_on = 1;
+      reset_both();
       check_enable = 1;
     endtask
 
@@ -1072,6 +1077,115 @@ package nbic_env_pkg;
         for (int i = 0; i < NOTCHES; i++) read_reg(reg_seed(p, i), words[p][i]);
         check_scanner_seeds(p, words[p], 2, 4'd0, 1);
       end
+
+      scan_silent_pairs();
+    endtask
+
+    // SILENT PAIRS
+    localparam int PASS_OVER_CYCLES = 1024;
+
+    // A lone on-bin tone with no data leaves its neighbours empty, so the
+    // first section seeds the bin itself and the others stay invalid.
+    function void lone_tone_seeds(int bin, output logic [31:0] words[NOTCHES]);
+      for (int i = 0; i < NOTCHES; i++) words[i] = 32'h0;
+      words[0] = {1'b1, 13'h0, 18'(seed_of_quarter(4 * bin))};
+    endfunction
+
+    task wait_seed_words(input int p, input logic [31:0] expected[NOTCHES], input longint limit,
+                         input string what, output bit seen);
+      logic [31:0] words[NOTCHES];
+      forever begin
+        seen = 1;
+        for (int i = 0; i < NOTCHES; i++) begin
+          read_reg(reg_seed(p, i), words[i]);
+          if (words[i] !== expected[i]) seen = 0;
+        end
+        if (seen) begin
+          $display("pair %0d SEED_i show %s by cycle %0d", p, what, vif.cycle);
+          return;
+        end
+        if (vif.cycle > limit) begin
+          for (int i = 0; i < NOTCHES; i++)
+            if (words[i] !== expected[i])
+              fail($sformatf("pair %0d SEED_%0d reads 0x%08h in cycle %0d, expected 0x%08h (%s) by cycle %0d",
+                             p, i, words[i], vif.cycle, expected[i], what, limit));
+          return;
+        end
+        wait_cycles(32);
+      end
+    endtask
+
+    task expect_silent_seeds(input string what);
+      for (int p = PAIRS / 2; p < PAIRS; p++)
+        for (int i = 0; i < NOTCHES; i++)
+          expect_reg(reg_seed(p, i), 32'h0, $sformatf("silent pair %0d %s", p, what));
+    endtask
+
+    // Pairs 4 to 7 never carry a sample. Every sweep then passes each of them
+    // over once, so the tones moved on pairs 0 to 3 must reach their tables
+    // within a bounded number of cycles.
+    task scan_silent_pairs();
+      logic [31:0] expected[NOTCHES];
+      logic [31:0] words[NOTCHES];
+      bit          rescanned[PAIRS];
+      longint      sweep_cycles;
+      longint      moved_cycle;
+
+      $display("part silent_pairs from cycle %0d", vif.cycle);
+      quiet_pairs();
+      record_on = 0;
+      reset_both();
+      for (int p = 0; p < PAIRS; p++) pair_cfg[p] = default_pair_cfg();
+
+      // A scanned pair takes its two frames within the first seven frames that
+      // start after its move, and a silent pair costs one pass-over count.
+      sweep_cycles    = (PAIRS / 2) * 7 * 32 + (PAIRS / 2) * PASS_OVER_CYCLES;
+      watchdog_cycles = vif.cycle + 5 * sweep_cycles;
+
+      // Tones on pairs 0 to 3, nothing on 4 to 7
+      write_reg(REG_FFT_CTRL, 32'h0000_0003);  // RUN, 2 frames, threshold 0
+      for (int p = 0; p < PAIRS; p++) begin
+        gen[p].pam_scale     = 0;
+        gen[p].valid_percent = 100;
+        gen[p].hop_samples   = 0;
+        gen[p].sample_index  = 0;
+        gen[p].valid_pattern.delete();
+        gen[p].clear_tones();
+        traffic[p] = p < PAIRS / 2;
+        if (traffic[p]) gen[p].add_tone(3 + p, 900.0, 0.0);
+      end
+      set_expect(EXPECT_BYPASS);
+
+      // First sweep
+      for (int p = 0; p < PAIRS / 2; p++) begin
+        lone_tone_seeds(3 + p, expected);
+        wait_seed_words(p, expected, vif.cycle + sweep_cycles, $sformatf("bin %0d", 3 + p),
+                        rescanned[p]);
+      end
+      expect_silent_seeds("after the first sweep");
+
+      // Tones moved by eight bins
+      for (int p = 0; p < PAIRS / 2; p++) begin
+        gen[p].clear_tones();
+        gen[p].add_tone(11 + p, 900.0, 0.0);
+        recorded[p].delete();
+      end
+      record_on   = 1;
+      moved_cycle = vif.cycle;
+      $display("tones moved in cycle %0d, sweep bound %0d cycles", moved_cycle, sweep_cycles);
+      for (int p = 0; p < PAIRS / 2; p++) begin
+        lone_tone_seeds(11 + p, expected);
+        wait_seed_words(p, expected, moved_cycle + 3 * sweep_cycles, $sformatf("bin %0d", 11 + p),
+                        rescanned[p]);
+      end
+
+      record_on = 0;
+      for (int p = 0; p < PAIRS / 2; p++) begin
+        if (!rescanned[p]) continue;
+        for (int i = 0; i < NOTCHES; i++) read_reg(reg_seed(p, i), words[i]);
+        check_scanner_seeds(p, words, 1, 4'd0, 1);
+      end
+      expect_silent_seeds("after the tones moved");
     endtask
 
     // RUN: CONVERGENCE
@@ -1343,6 +1457,126 @@ package nbic_env_pkg;
       wait_state(STATE_OFF, 2000, "power-down after reg_rst_n");
       wait_cycles(40);
       if (vif.tile_rail_en !== 1'b0) fail("tile_rail_en high after reg_rst_n cleared the request");
+
+      seed_table_resets();
+    endtask
+
+    // SEED TABLE THROUGH EACH RESET
+    task read_seed_table(output logic [31:0] words[PAIRS][NOTCHES]);
+      for (int p = 0; p < PAIRS; p++)
+        for (int i = 0; i < NOTCHES; i++) read_reg(reg_seed(p, i), words[p][i]);
+    endtask
+
+    // Every word is read before the count starts, because the simulator loses a
+    // count kept across register reads inside nested loops.
+    task compare_seed_table(input logic [31:0] expected[PAIRS][NOTCHES], input string what);
+      logic [31:0] words[PAIRS][NOTCHES];
+      int          differ;
+      read_seed_table(words);
+      differ = 0;
+      for (int p = 0; p < PAIRS; p++)
+        for (int i = 0; i < NOTCHES; i++)
+          if (words[p][i] !== expected[p][i]) begin
+            differ++;
+            $display("pair %0d SEED_%0d reads 0x%08h %s, expected 0x%08h", p, i, words[p][i],
+                     what, expected[p][i]);
+          end
+      if (differ != 0)
+        fail($sformatf("%0d of %0d SEED_i words wrong %s", differ, PAIRS * NOTCHES, what));
+    endtask
+
+    // Tracking is off, so COEF_i holds the loaded seeds while samples flow.
+    task expect_start_up_load(input logic [31:0] seeds[PAIRS][NOTCHES], input string what);
+      logic [A_W*NOTCHES-1:0] seed_a;
+      logic [NOTCHES-1:0]     seed_valid;
+      for (int p = 0; p < PAIRS; p++) begin
+        for (int i = 0; i < NOTCHES; i++) begin
+          seed_a[A_W*i +: A_W] = seeds[p][i][A_W-1:0];
+          seed_valid[i]        = seeds[p][i][31];
+        end
+        model[p].tile.set_config(pair_cfg[p].k_sel, pair_cfg[p].notch_mu, pair_cfg[p].fir_mu,
+                                 pair_cfg[p].delay, pair_cfg[p].track, pair_cfg[p].adapt);
+        model[p].tile.load_seeds(seed_a, seed_valid);
+      end
+      check_coef_model(what);
+    endtask
+
+    task seed_table_resets();
+      int          tone_bins[PAIRS][2] = '{
+        '{2, 9}, '{3, 10}, '{4, 11}, '{5, 12}, '{6, 13}, '{7, 14}, '{8, 15}, '{1, 12}};
+      logic [31:0] scanned[PAIRS][NOTCHES];
+      logic [31:0] cleared[PAIRS][NOTCHES];
+      longint      on_cycle;
+      longint      reset_cycle;
+
+      $display("part seed_table from cycle %0d", vif.cycle);
+      quiet_pairs();
+      reset_both();
+      watchdog_cycles = vif.cycle + 12000;
+      rail_rise_ns    = 40.0 * period_ns;
+      rail_fall_ns    = 20.0 * period_ns;
+
+      // Pure tones, so that every rescan writes the same seeds
+      write_reg(REG_FFT_CTRL, 32'h0000_0003);  // RUN, 2 frames, threshold 0
+      for (int p = 0; p < PAIRS; p++) begin
+        pair_cfg[p]       = default_pair_cfg();
+        pair_cfg[p].track = 0;
+        write_pair_cfg(p);
+        gen[p].pam_scale     = 0;
+        gen[p].valid_percent = 100;
+        gen[p].clear_tones();
+        gen[p].add_tone(tone_bins[p][0], 700.0);
+        gen[p].add_tone(tone_bins[p][1], 400.0);
+      end
+      set_expect(EXPECT_BYPASS);
+      set_traffic(1);
+      wait_all_seeded(4000);
+      for (int p = 0; p < PAIRS; p++) begin
+        real tones[$];
+        tones = '{real'(tone_bins[p][0]), real'(tone_bins[p][1])};
+        check_seeds(p, tones, 2, scanned[p]);
+      end
+
+      power_up_synced(on_cycle);
+      for (int p = 0; p < PAIRS; p++)
+        for (int i = 0; i < NOTCHES; i++)
+          if (loaded_coef[p][i] !== scanned[p][i])
+            fail($sformatf("pair %0d COEF_%0d 0x%08h after the first power-up, SEED_%0d 0x%08h",
+                           p, i, loaded_coef[p][i], i, scanned[p][i]));
+      wait_cycles(3000);
+
+      // rst_n alone with the tiles on and the request kept
+      set_expect(EXPECT_NONE);
+      read_seed_table(scanned);
+      reset_cycle      = vif.cycle + 2;
+      rst_pulse_cycles = 4;
+      rst_pulse_at     = reset_cycle;
+      wait_until(reset_cycle + rst_pulse_cycles + 1);
+      $display("rst_n low in cycles %0d to %0d, %0d cycles after ON", reset_cycle,
+               reset_cycle + rst_pulse_cycles - 1, reset_cycle - on_cycle);
+      compare_seed_table(scanned, "right after rst_n alone");
+      wait_state(STATE_ON, 2000, "power-up after rst_n alone");
+      $display("sequencer back in ON by cycle %0d", vif.cycle);
+      if (rail_en_fall_cycle < reset_cycle)
+        fail($sformatf("tile_rail_en did not fall after rst_n of cycle %0d", reset_cycle));
+      expect_reg(REG_FAULT, 32'h0, "no fault after rst_n alone");
+      expect_start_up_load(scanned, "after the start-up load that follows rst_n");
+
+      // reg_rst_n alone
+      // The streams stop first and any peak pick ends, so that no scan can
+      // write the table between the reset and the reads.
+      quiet_pairs();
+      wait_cycles(256);
+      reg_rst_pulse_cycles = 24;
+      reg_rst_pulse_at     = vif.cycle + 2;
+      wait_until(reg_rst_pulse_at + reg_rst_pulse_cycles + 1);
+      $display("reg_rst_n low in cycles %0d to %0d", reg_rst_pulse_at,
+               reg_rst_pulse_at + reg_rst_pulse_cycles - 1);
+      for (int p = 0; p < PAIRS; p++)
+        for (int i = 0; i < NOTCHES; i++) cleared[p][i] = 32'h0;
+      compare_seed_table(cleared, "after reg_rst_n alone");
+      wait_state(STATE_OFF, 2000, "power-down after reg_rst_n");
+      for (int p = 0; p < PAIRS; p++) pair_cfg[p] = default_pair_cfg();
     endtask
 
     // RUN: POWER CYCLE

@@ -25,6 +25,7 @@ module ingress_fft_tb;
   ingress_fft u_dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .table_rst_n (rst_n),
     .in_data     (in_data),
     .in_valid    (in_valid),
     .run         (run),
