@@ -25,14 +25,10 @@ include tools/tools.mk
 $(shell [ -L build ] && mkdir -p "$$(readlink -m build)")
 
 # SOURCES
-# The RTL file lists are those of each level's design description. rtl/
-# holds the shipped design, release 1.2; release 1.1's top, the start of
-# its ECO, is synthesized from a copy of the sources with the reverse
-# patches of start/ (flow/eco.mk, designs/nbic_top_start.json).
+# The RTL file lists are those of each level's design description.
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 TILE_RTL := $(call design_files,designs/nbic_tile.json)
 TOP_RTL := $(call design_files,designs/nbic_top.json)
-START_RTL := $(call design_files,designs/nbic_top_start.json)
 TILE_SDC := flow/sdc/nbic_tile.sdc
 TOP_SDC := flow/sdc/nbic_top.sdc
 
@@ -64,7 +60,7 @@ build/$(1)/synth.stamp: build/versions.txt FORCE
 build/$(1)/synth.v build/$(1)/synth.sdc: build/$(1)/synth.stamp
 endef
 $(eval $(call synthesis,nbic_tile,$(TILE_RTL),$(TILE_SDC),))
-$(eval $(call synthesis,nbic_top,$(START_RTL),$(TOP_SDC),nbic_tile))
+$(eval $(call synthesis,nbic_top,$(TOP_RTL),$(TOP_SDC),nbic_tile))
 
 synth-tile: build/nbic_tile/synth.stamp
 synth-top: build/nbic_top/synth.stamp
@@ -79,9 +75,6 @@ include tests/acceptance.mk
 
 # HAND-OFF AND POWER MAPS
 include flow/handoff.mk
-
-# RELEASE 1.2, THE SHIPPED TOP, AS AN ECO OF RELEASE 1.1'S
-include flow/eco.mk
 
 # PLACED CHECKS
 # Unconstrained endpoints, constraints that match nothing and unconnected
@@ -138,11 +131,26 @@ build/nbic_tile/equiv.stamp: build/nbic_tile/reference.stamp build/nbic_tile/pro
 
 equiv-tile: build/nbic_tile/equiv.stamp
 
+# The top's synthesized netlist against its RTL, with the tiles as black
+# boxes and scan, which synthesis does not add, absent from both.
+build/nbic_top/reference.stamp: build/versions.txt FORCE
+	@flow/redo.sh $@ build/nbic_top/reference.log $(TOP_RTL) build/versions.txt -- \
+	  $(SYNTH_REF) --top nbic_top --blackbox nbic_tile \
+	  --findings build/nbic_top/reference.findings -o build/nbic_top/reference.v $(TOP_RTL)
+
+build/nbic_top/equiv.stamp: build/nbic_top/reference.stamp build/nbic_top/synth.stamp FORCE
+	@flow/redo.sh $@ build/nbic_top/equiv.log build/nbic_top/reference.v build/nbic_top/synth.v tools/equiv.sh -- \
+	  env LIB_FILES='$(LIB_FILES)' EQUIV_WALL_S=3600 THREADS=$(THREADS) \
+	  $(EQUIV_PROVE) build/nbic_top/equiv nbic_top build/nbic_top/reference.v \
+	  build/nbic_top/synth.v build/nbic_top/stages "'clk', 'reg_clk'" ""
+
+.PHONY: equiv-top
+equiv-top: build/nbic_top/equiv.stamp
+
 # SIGN-OFF CHECKS
 bench-tile:
 	signoff run signoff/nbic_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
 
-# The shipped top, release 1.2.
 bench-top:
 	signoff run signoff/nbic_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
 
@@ -153,14 +161,13 @@ early-tile: build/nbic_tile/4_detail_place.def
 TILE_VIEWS := build/nbic_tile/abstract_SS.stamp build/nbic_tile/abstract_TT.stamp \
   build/nbic_tile/abstract_FF.stamp
 
-# The shipped top's constraints on the stand-alone synthesis of rtl/.
-early-top: build/nbic_top_eco/synth.stamp $(TILE_VIEWS)
-	signoff run signoff/nbic_top.toml -j $(SIGNOFF_JOBS) --early build/nbic_top_eco/synth.v
+early-top: build/nbic_top/synth.stamp $(TILE_VIEWS)
+	signoff run signoff/nbic_top.toml -j $(SIGNOFF_JOBS) --early build/nbic_top/synth.v
 
 # CONTINUOUS INTEGRATION
 # Each check runs even when an earlier one failed; the results are counted in
 # build/ci/results.txt.
-CI_CHECKS := bench-tile bench-top equiv-eco start-src check-placed-tile check-placed-bad equiv-tile early-tile \
+CI_CHECKS := bench-tile bench-top equiv-top check-placed-tile check-placed-bad equiv-tile early-tile \
   early-top scan-tile scan-los-bad $(PNR_CI_CHECKS)
 
 ci:
@@ -179,14 +186,11 @@ ci:
 	@! grep -q '^FAIL' build/ci/results.txt
 
 # FULL SIGN-OFF
-# The sign-off runs of the tile and of the shipped top, and every project
-# check on their final databases and netlists (the checks named -eco are
-# the shipped top's). Release 1.1's top is built as the ECO's start and
-# not signed off again. Each runs even when an earlier one failed, and the
-# results are counted in build/signoff_summary.txt.
-SIGNOFF_CHECKS := signoff-tile signoff-top xcheck-rtl xcheck-tile-netlist scan-tile check-floorplan-tile \
-  equiv-eco-synth equiv-eco-synth-bad check-eco-frozen equiv-layout-eco equiv-layout-eco-bad \
-  xcheck-eco scan-top-eco flat-timing-eco check-slvt check-slvt-eco check-floorplan-top-eco acceptance-eco
+# The sign-off runs of the tile and of the top, and every project check on
+# their final databases and netlists. Each runs even when an earlier one
+# failed, and the results are counted in build/signoff_summary.txt.
+SIGNOFF_CHECKS := signoff-tile signoff-top xcheck scan-tile scan-top flat-timing check-slvt \
+  check-floorplan-tile check-floorplan-top acceptance
 SIGNOFF_LOG_DIR := build/signoff_checks
 
 .PHONY: signoff-tile signoff-top
@@ -196,8 +200,7 @@ signoff-tile: final-tile $(TILE_VIEWS)
 	  status=$$?; git describe --always --dirty > build/signoff/nbic_tile/commit.txt; exit $$status
 	@grep -q '^SIGNOFF PASS' build/signoff_tile.log
 
-# The shipped top: the ECO's final layout against the ECO synthesis.
-signoff-top: final-eco $(ECO_SYNTH) $(TILE_VIEWS)
+signoff-top: final-top $(TILE_VIEWS)
 	set -o pipefail; signoff run signoff/nbic_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff_top.log; \
 	  status=$$?; git describe --always --dirty > build/signoff/nbic_top/commit.txt; exit $$status
 	@grep -q '^SIGNOFF PASS' build/signoff_top.log
@@ -219,7 +222,7 @@ signoff:
 	@! grep -q '^FAIL' build/signoff_summary.txt
 
 clean:
-	rm -rf build/nbic_tile build/nbic_top build/nbic_top_eco build/ci build/signoff build/versions.txt
+	rm -rf build/nbic_tile build/nbic_top build/ci build/signoff build/versions.txt
 
 # README PICTURE
 # doc/images/nbic_top.png is drawn by this target from the top's latest layout

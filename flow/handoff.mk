@@ -29,7 +29,7 @@ $(HANDOFF_DIR)/extraction/$(2)/report.json: build/$(2)/$(FINAL_STAGE_$(1)).def
 	  > $$(@D).log 2>&1 && touch -r $$(@D).started $$@ || { tail -n 20 $$(@D).log; exit 1; }
 endef
 $(eval $(call extraction,tile,nbic_tile))
-$(eval $(call extraction,top,nbic_top,nbic_top_start))
+$(eval $(call extraction,top,nbic_top))
 
 # IR MAPS
 # Sign-off's static drop on each supply net, at the workload's power, drawn
@@ -181,9 +181,7 @@ handoff-tile: $(HANDOFF_INPUTS_tile)
 handoff-top: $(HANDOFF_INPUTS_top)
 	$(call handoff_level,nbic_top,$(FINAL_STAGE_top))
 
-# The shipped top is release 1.2's (flow/eco.mk); handoff-top hands off
-# release 1.1's top, the ECO's start.
-handoff: handoff-tile handoff-top-eco
+handoff: handoff-tile handoff-top
 
 # CLOCK EDGES BY MODE
 # Registers with and without a rising clock edge in each mode at SS, in
@@ -208,3 +206,7 @@ $(CLOCK_EDGES_DIR)/$(1).tsv: $(2).def $(3) flow/clock_edges.tcl
 endef
 
 $(eval $(call clock_edges,nbic_tile,build/nbic_tile/$(FINAL_STAGE_tile),$(TILE_SDC),$(HANDOFF_MODES_nbic_tile)))
+$(eval $(call clock_edges,nbic_top,build/nbic_top/$(FINAL_STAGE_top),$(TOP_SDC),$(HANDOFF_MODES_nbic_top),$(TOP_TILE_LEF),build/nbic_tile/nbic_tile_CORNER.lib))
+
+.PHONY: clock-edges
+clock-edges: $(CLOCK_EDGES_DIR)/nbic_tile.tsv $(CLOCK_EDGES_DIR)/nbic_top.tsv

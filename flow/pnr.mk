@@ -123,7 +123,7 @@ ECO_MARGINS_top := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=-0.001
 # Sign-off's configuration of each design built here: release 1.1's top,
 # the start of release 1.2's ECO, has one of its own (flow/eco.mk).
 SIGNOFF_CONFIG_nbic_tile := signoff/nbic_tile.toml
-SIGNOFF_CONFIG_nbic_top := signoff/nbic_top_start.toml
+SIGNOFF_CONFIG_nbic_top := signoff/nbic_top.toml
 
 # $(1) level, $(2) design, $(3) routed stage, $(4) inputs of the stage, $(5)
 # the router's marker report of the routed stage

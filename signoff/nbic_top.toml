@@ -1,184 +1,15 @@
 include = "signoff/nbic_top.limits.toml"
 design = "designs/nbic_top.json"
 
-# The shipped top, release 1.2: release 1.1's top with the ramp timeout,
-# applied as a functional ECO of release 1.1's repaired layout
-# (flow/eco.mk). The RTL and bench are those of rtl/ and tb/. The final
-# layout is the repaired one, and the repair reads the parasitics that
-# sign-off extracts from the routed layout, named by -D layout=STAGE.
+# The final layout is the repaired one. The repair reads the parasitics
+# that sign-off extracts from the routed layout, named by -D layout=STAGE.
 [vars]
-layout = "13_eco_repair"
+layout = "10_eco"
 
 [files]
-# The ECO synthesis: release 1.1's synthesized netlist with the patch's
-# cells added and its start cells removed, as the patch applies them to the
-# layout, without scan, clock tree or repair (flow/eco/eco_synth.tcl). It
-# is the netlist that the layout implements, and make equiv-eco-synth
-# proves it equal to rtl/. The stand-alone synthesis of rtl/
-# (build/nbic_top_eco/synth.v) is the source of the patch's cones; it builds
-# unchanged arithmetic in other ways, so it cannot be the reference of the
-# layout's equivalence (plan, Release 1.2; design review E7).
-synth = "build/nbic_top_eco/eco_synth.v"
-def = "build/nbic_top_eco/$layout.def"
-gds = "build/nbic_top_eco/$layout.gds"
-
-# The start is release 1.1's repaired top. The patch adds the flops of the
-# ramp timeout and of write data bits 19 to 23, which the new field reads,
-# and removes the start cells of the old cones of the sequencer's registers
-# and of irq_q, with rail_low_seen_q, which the new exit from OFF replaces
-# (runs/eco-2.rst). make check-eco-frozen holds the list to the patch.
-[frozen]
-start = "build/nbic_top/10_eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "functional ECO of release 1.2: the listed flops are added on leaf nets of their clock's tree, and the listed start cells are the dead logic of the rewritten cones"
-# BEGIN except, written by flow/eco/frozen_except.py from the patch record
-except = [
-  "u_regs.ramp_fault_q$_SDFFE_PP0P_",
-  "u_regs.ramp_timeout_q[0]$_SDFFE_PP1P_",
-  "u_regs.ramp_timeout_q[1]$_SDFFE_PP1P_",
-  "u_regs.ramp_timeout_q[2]$_SDFFE_PP1P_",
-  "u_regs.ramp_timeout_q[3]$_SDFFE_PP1P_",
-  "u_regs.ramp_timeout_q[4]$_SDFFE_PP1P_",
-  "u_regs.ramp_timeout_q[5]$_SDFFE_PP1P_",
-  "u_regs.ramp_timeout_q[6]$_SDFFE_PP1P_",
-  "u_regs.ramp_timeout_q[7]$_SDFFE_PP1P_",
-  "u_regs.wr_data_q[19]$_SDFFE_PP0P_",
-  "u_regs.wr_data_q[20]$_SDFFE_PP0P_",
-  "u_regs.wr_data_q[21]$_SDFFE_PP0P_",
-  "u_regs.wr_data_q[22]$_SDFFE_PP0P_",
-  "u_regs.wr_data_q[23]$_SDFFE_PP0P_",
-  "u_sequencer.ramp_step_q[0]$_SDFF_PP0_",
-  "u_sequencer.ramp_step_q[10]$_SDFF_PP0_",
-  "u_sequencer.ramp_step_q[11]$_SDFF_PP0_",
-  "u_sequencer.ramp_step_q[1]$_SDFF_PP0_",
-  "u_sequencer.ramp_step_q[2]$_SDFF_PP0_",
-  "u_sequencer.ramp_step_q[3]$_SDFF_PP0_",
-  "u_sequencer.ramp_step_q[4]$_SDFF_PP0_",
-  "u_sequencer.ramp_step_q[5]$_SDFF_PP0_",
-  "u_sequencer.ramp_step_q[6]$_SDFF_PP0_",
-  "u_sequencer.ramp_step_q[7]$_SDFF_PP0_",
-  "u_sequencer.ramp_step_q[8]$_SDFF_PP0_",
-  "u_sequencer.ramp_step_q[9]$_SDFF_PP0_",
-  "u_sequencer.ramp_units_q[0]$_SDFFE_PP0P_",
-  "u_sequencer.ramp_units_q[1]$_SDFFE_PP0P_",
-  "u_sequencer.ramp_units_q[2]$_SDFFE_PP0P_",
-  "u_sequencer.ramp_units_q[3]$_SDFFE_PP0P_",
-  "u_sequencer.ramp_units_q[4]$_SDFFE_PP0P_",
-  "u_sequencer.ramp_units_q[5]$_SDFFE_PP0P_",
-  "u_sequencer.ramp_units_q[6]$_SDFFE_PP0P_",
-  "u_sequencer.ramp_units_q[7]$_SDFFE_PP0P_",
-  "u_sequencer.timeout_event_q$_SDFF_PP0_",
-  "u_sequencer.timeout_first_q$_SDFF_PP0_",
-  "_24150_",
-  "_24151_",
-  "_24152_",
-  "_24153_",
-  "_24154_",
-  "_24155_",
-  "_24156_",
-  "_24157_",
-  "_24161_",
-  "_24162_",
-  "_24163_",
-  "_24164_",
-  "_24165_",
-  "_24166_",
-  "_24167_",
-  "_24168_",
-  "_24174_",
-  "_24176_",
-  "_24177_",
-  "_24178_",
-  "_24179_",
-  "_24180_",
-  "_24181_",
-  "_24182_",
-  "_24183_",
-  "_24184_",
-  "_24191_",
-  "_24194_",
-  "_24195_",
-  "_24196_",
-  "_24197_",
-  "_24198_",
-  "_24199_",
-  "_24200_",
-  "_24201_",
-  "_24202_",
-  "_24203_",
-  "_24204_",
-  "_24205_",
-  "_24206_",
-  "_24207_",
-  "_24208_",
-  "_24209_",
-  "_24210_",
-  "_24211_",
-  "_24212_",
-  "_24213_",
-  "_24214_",
-  "_24215_",
-  "_24216_",
-  "_24217_",
-  "_24218_",
-  "_24219_",
-  "_24220_",
-  "_24221_",
-  "_24222_",
-  "_24223_",
-  "_24224_",
-  "_24225_",
-  "_24226_",
-  "_24227_",
-  "_24228_",
-  "_24229_",
-  "_24230_",
-  "_24231_",
-  "_26757_",
-  "_26758_",
-  "_26759_",
-  "_37817_",
-  "_37818_",
-  "_37819_",
-  "_37820_",
-  "_37821_",
-  "_37822_",
-  "_37823_",
-  "_37824_",
-  "_37825_",
-  "_37826_",
-  "_37827_",
-  "_37828_",
-  "_37829_",
-  "_38275_",
-  "_38276_",
-  "_38277_",
-  "_38278_",
-  "_38279_",
-  "_38366_",
-  "_38367_",
-  "_38478_",
-  "_38479_",
-  "_38480_",
-  "_38481_",
-  "_38482_",
-  "_38512_",
-  "_38513_",
-  "_38514_",
-  "_38539_",
-  "_38540_",
-  "_38541_",
-  "_38550_",
-  "_38551_",
-  "_38552_",
-  "load_slew28117",
-  "load_slew28118",
-  "load_slew28119",
-  "load_slew30416",
-  "load_slew30417",
-  "u_sequencer.rail_low_seen_q$_SDFF_PP0_",
-]
-# END except
+synth = "build/nbic_top/synth.v"
+def = "build/nbic_top/$layout.def"
+gds = "build/nbic_top/$layout.gds"
 
 [[mode]]
 name = "func"
@@ -221,16 +52,6 @@ lef = "build/nbic_tile/nbic_tile.lef"
 gds = "build/nbic_tile/10_eco.gds"
 report = "build/signoff/nbic_tile/report.json"
 lib = { slow = "build/nbic_tile/nbic_tile_SS.lib", typical = "build/nbic_tile/nbic_tile_TT.lib", fast = "build/nbic_tile/nbic_tile_FF.lib" }
-
-# The ECO's own targets: at most about 500 cells added and 350 removed
-# (plan, section Release 1.2).
-[[goal]]
-figure = "cells_added"
-max = 500
-
-[[goal]]
-figure = "cells_removed"
-max = 350
 
 [[allow]]
 what = "constant_output"

@@ -8,11 +8,9 @@ ACCEPTANCE_DIR := build/acceptance
 ACCEPTANCE_BENCH := tests/acceptance_tb.sv
 ACCEPTANCE_STATE := $(ACCEPTANCE_DIR)/state.sv
 
-# The bench's packages and interfaces, without its top module. By default
-# the netlist is that of release 1.1's top, the ECO's start, with its own
-# bench; acceptance-eco (flow/eco.mk) runs the shipped top with tb/.
-ACCEPTANCE_TB_FILES = $(filter-out tb/nbic_tb.sv %/tb/nbic_tb.sv,$(shell python3 -c 'import json, sys; \
-  print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/nbic_top_start.json 2>/dev/null))
+# The bench's packages and interfaces, without its top module.
+ACCEPTANCE_TB_FILES = $(filter-out tb/nbic_tb.sv,$(shell python3 -c 'import json, sys; \
+  print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/nbic_top.json 2>/dev/null))
 ACCEPTANCE_FILES = rtl/nbic_pkg.sv $(FINAL_NETLIST_top) $(FINAL_NETLIST_tile) $(ACCEPTANCE_STATE) \
   $(ACCEPTANCE_TB_FILES) $(ACCEPTANCE_BENCH)
 

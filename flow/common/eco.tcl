@@ -135,13 +135,14 @@ lappend lines [format "repair: %d cells added or resized or moved, %d removed" [
 puts [lindex $lines end]
 
 # ROUTE
-# Every net at a changed cell loses its wires and is routed again. Nets that
-# lost a cell keep their guides from the incremental global route.
+# Every net at a changed cell loses its wires and is routed again, and so
+# does a net that a buffer insertion has already left without wires. Nets
+# that lost a cell keep their guides from the incremental global route.
 set touched {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
   }
@@ -158,7 +159,9 @@ if {[file exists $::env(ECO_ROUTE_DRC)]} {
 lappend lines [format "router markers before repair: %d" $route_markers]
 
 dict for {name net} $touched {
-  odb::dbWire_destroy [$net getWire]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 global_route -end_incremental -verbose
 if {[dict size $touched] > 0 || $removed > 0 || $route_markers > 0} {
