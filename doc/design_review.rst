@@ -178,7 +178,9 @@ requirements, the plan and the released specification. The findings are
 below. Their bench run, ``ramp_timeout``, is listed in
 ``designs/nbic_top.json`` and runs its cases in turn; ``+case=NAME``
 runs one alone. E7 came from release 1.2's first release run
-(``runs/release-3.rst``).
+(``runs/release-3.rst``). Rows E2 to E5 and E7 concern release 1.2's ECO of
+the top, whose scripts and targets run at commit 1d8a80d. From release 1.3
+on, the top is laid out from ``rtl/`` by its own flow (plan, *Releases*).
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +309,47 @@ at the fixed latency.
        synchronized ``reg_rst_n`` first acts, the third edge after the pin
        falls: ``tile_rail_en`` low after the timeout, FAULT 0 in the first
        access after the reset, and ``irq`` low throughout
+
+Release 1.3
+-----------
+
+Two faults of the top were seen at its ports with release 1.2's
+specification. Each failing case below is now a part of a bench run, which
+fails on release 1.2's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - ``FFT_CTRL`` RUN 1, FRAMES_LOG2 1, THRESHOLD 0, tones of 900 LSBs on
+       pairs 0 to 3 and ``in_valid`` low on pairs 4 to 7, as on a port
+       without a link. The scanner waits on pair 4 for ever, so tones moved
+       by eight bins leave ``SEED_0`` of pair 0 at the old bin's seed
+       (0x8002564a) 35,840 cycles later, and every later start-up load with
+       ``SEED_SRC`` 0 takes stale seeds.
+     - serious
+     - A pair without a valid sample for 1,024 cycles in a row, outside the
+       peak pick, is passed over and keeps its seeds (plan, *Ingress
+       scanner*).
+     - bench ``scan_gaps``, part ``silent_pairs``: pairs 0 to 3 show the
+       seeds of their new bins within three sweeps, and ``SEED_i`` of
+       pairs 4 to 7 stay 0
+   * - S2
+     - ``rst_n`` alone for 4 cycles in ON, with ``POWER_REQ`` set and a
+       board that raises rail-good 40 cycles after ``tile_rail_en``. The
+       tiles are back in ON about 110 cycles later, but the start-up load
+       takes the seed table that ``rst_n`` has cleared, so every ``COEF_i``
+       reads 0 and tones stay less than 20 dB down.
+     - serious
+     - The seed table takes the synchronized ``reg_rst_n`` instead of
+       ``rst_n`` (plan, *Clocks and resets*; ``SEED_i`` in the interface).
+     - bench ``resets``, part ``seed_table``: ``SEED_i`` kept through
+       ``rst_n`` alone, ``COEF_i`` equal to the start-up load of those seeds
+       after the return to ON, every ``SEED_i`` 0 after ``reg_rst_n`` alone
+

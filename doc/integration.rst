@@ -148,12 +148,14 @@ Resets
 
 A reset of one domain alone behaves as follows.
 
-- ``rst_n`` alone turns the tiles off at once, without the drain steps, and
-  clears the sample path and the scanner. Registers survive. If
+- ``rst_n`` alone turns the tiles off at once, without the drain steps,
+  clears the sample path and starts the scanner again at pair 0. Registers
+  survive, and so do the scanner's seeds in ``SEED_i``. If
   ``CTRL.POWER_REQ`` is still set, the tiles power up again once the board
-  has shown rail-good low.
-- ``reg_rst_n`` alone returns the registers to their defaults. The power
-  request falls to 0, which powers running tiles down through the drain steps.
+  has shown rail-good low, with those seeds.
+- ``reg_rst_n`` alone returns the registers to their defaults and clears
+  every ``SEED_i``. The power request falls to 0, which powers running tiles
+  down through the drain steps.
 
 Switched rail
 ~~~~~~~~~~~~~
@@ -409,7 +411,7 @@ Power-up
 2. Write ``PAIR_CFG`` of each pair. ``DELAY`` must hold the external loop
    delay D, the cycles from a sample on ``pairP_out_data`` to its error on
    ``pairP_err_data``.
-3. Keep ``SEQ_TIMING.FILL_CYCLES`` at 18 or more (default 24). A smaller
+3. Keep ``SEQ_TIMING.FILL_CYCLES`` at 16 or more (default 24). A smaller
    value selects the tile before its pipeline has filled.
 4. Choose the seed source in ``CTRL.SEED_SRC``: 0 for the scanner, 1 for the
    software seeds in ``SW_SEED_i`` (bit 31 valid, ``a`` in
@@ -430,6 +432,9 @@ Seeding
   power-up. It takes each pair in turn and accumulates 2^``FRAMES_LOG2``
   frames of 32 valid samples, so a full sweep of the eight pairs takes at
   least 4,096 valid samples at the default of 16 frames.
+- A pair without a valid sample for 1,024 cycles, such as one of a port
+  without a link, is passed over and keeps its last seeds. Each such pair
+  adds 1,024 cycles to a sweep.
 - Clearing ``FFT_CTRL.RUN`` discards the frames accumulated so far.
 - To re-seed running tiles, write ``SEED_CMD`` with a bit for each pair. The
   source is ``CTRL.SEED_SRC``, as at power-up. Seeds never load on their own

@@ -54,8 +54,10 @@ irq                      out  1      reg_clk    interrupt, active high, level
 test_mode                in   1      static     scan test, overrides the sequencer
 scan_en_aon              in   1      clk        always-on scan enable
 scan_en_tile             in   1      clk        tile scan enable
-scan_aon_in              in   4      clk        always-on chains
-scan_aon_out             out  4      clk
+scan_aon_in[2:0]         in   3      clk        always-on chains 0 to 2
+scan_aon_in[3]           in   1      reg_clk    always-on chain 3
+scan_aon_out[2:0]        out  3      clk
+scan_aon_out[3]          out  1      reg_clk
 scan_tile_in             in   16     clk        tile chains, two tiles each
 scan_tile_out            out  16     clk
 =======================  ===  =====  =========  ==========================================
@@ -98,6 +100,12 @@ At the tile's ports, a sample on ``in_data`` in cycle c leaves on
 sampled, and a sample presented in the first cycle with ``rst_n`` high is
 dropped. ``test_mode`` is not used inside the tile yet.
 
+Each ``cfg_*`` field acts in the cycles in which the tile's port register
+holds it: ``cfg_k`` for the t and b registered at the end of the cycle,
+``cfg_delay`` for the error that the error register captures at the end of
+the cycle, and ``cfg_mu``, ``cfg_fir_mu``, ``cfg_track`` and ``cfg_adapt``
+for the coefficient and weight updates written at the end of the cycle.
+
 Registers
 ---------
 
@@ -131,14 +139,18 @@ offset          name        access  fields (default)
 ==============  ==========  ======  ======================================================
 0x00            PAIR_CFG    RW      [1:0] K_SEL (2), [7:4] NOTCH_MU (8), [11:8] FIR_MU (6),
                                     [16:12] DELAY (0), [17] TRACK_EN (1), [18] ADAPT_EN (1)
-0x04 + 4 i      SEED_i      RO      [17:0] seed a from the scanner, [31] valid, zero until scanned
+0x04 + 4 i      SEED_i      RO      [17:0] seed a from the scanner, [31] valid, zero until
+                                    scanned, kept through ``rst_n`` alone, zero after ``reg_rst_n``
 0x14 + 4 i      SW_SEED_i   RW      [17:0] software seed a (0), [31] valid (0)
 0x24 + 4 i      COEF_i      RO      [17:0] tile coefficient a, [31] section active
 ==============  ==========  ======  ======================================================
 
 A write is in its register in the cycle in which its write response is
 first valid. A write to PAIR_CFG reaches the tile's port register two
-``clk`` cycles later.
+``clk`` cycles later. A read returns the value that the register holds in the
+``clk`` cycle before the edge at which ``s_axil_rvalid`` rises. SEED_CMD takes the
+seeds as they stand in the cycle after its write is in the register, and
+``coef_a`` changes three cycles later.
 
 SEED_CMD loads, for every pair whose bit is set, the scanner's seeds when
 CTRL.SEED_SRC is 0 and the software seeds when it is 1. The same source is used

@@ -110,12 +110,18 @@ both clocks running.
 
 A reset of one domain alone does the following.
 
-* ``rst_n`` alone clears the sample path, the bypass lines, the FFT and the
-  sequencer. The sequencer restarts in OFF with the tiles clamped, in bypass and
-  in reset, and with ``tile_rail_en`` low. Register contents survive.
-* ``reg_rst_n`` alone returns the registers to their defaults. The symbol
-  domain keeps running on the defaults it retimes. The power request returns
-  to 0 and the sequencer treats that like a write of 0.
+* ``rst_n`` alone clears the sample path, the bypass lines, the sequencer and
+  the FFT, whose scan starts again at pair 0. The sequencer restarts in OFF
+  with the tiles clamped, in bypass and in reset, and with ``tile_rail_en``
+  low. Register contents survive, and so does the seed table: every
+  ``SEED_i`` keeps the seeds of the pair's last scan, which the start-up load
+  after the reset takes.
+* ``reg_rst_n`` alone returns the registers to their defaults and clears the
+  seed table, so every ``SEED_i`` reads 0 until its pair is scanned again.
+  The table lies in the symbol domain and takes the synchronized
+  ``reg_rst_n`` as an ordinary synchronous path. The symbol domain keeps
+  running on the defaults it retimes. The power request returns to 0 and the
+  sequencer treats that like a write of 0.
 * ``rst_n`` alone in the middle of RAMP returns the sequencer to OFF and
   clears its ramp count, and no fault is set. Its registered outputs, and
   so ``tile_rail_en``, take their reset values at the first ``clk`` edge
@@ -241,6 +247,10 @@ has been cancelled, as by a decision-feedback equalizer trained on the sent
 symbols. For verification that equalizer cancels 79 post-cursor taps of the
 sent symbols with an LMS step of 0.002, normalized to the data power.
 
+The bar is met when each tone in ``pairP_out_data`` is at least 20 dB below
+its level at the input from 20,000 cycles after the clamps open. A tone that
+no notch holds may be removed by the FIR.
+
 ISI equalizer
 ~~~~~~~~~~~~~
 
@@ -359,6 +369,17 @@ the pair's seeds into the seed table and moves to the next pair, 0 to 7 in
 turn. It keeps scanning while the tiles are off, so seeds are ready when they
 come back.
 
+A pair that carries no samples, such as the four pairs of a port without a
+link, must not hold up the others. The scanner counts the cycles in which
+``run`` is high, no peak pick runs and the selected pair has no valid sample.
+The count restarts at every sample taken, every move and every cycle with
+``run`` low. In the 1,024th such cycle in a row the scanner passes the pair
+over: it moves to the next pair at the end of that cycle, discards the frames
+of the pair accumulated so far and writes nothing into the table. A passed-over
+pair keeps the seeds of its last completed scan in ``SEED_i``. A silent pair
+therefore costs 1,024 cycles of each sweep, and a pair whose valid samples
+are always more than 1,024 cycles apart is never scanned.
+
 The input is real, so bins 17 to 31 mirror bins 1 to 15. With ``P(k)`` the
 accumulated power of bin k and the mirror neighbours ``P(-1) = P(1)`` and
 ``P(17) = P(15)``, the peak pick is:
@@ -413,7 +434,14 @@ reset, after a move to the next pair and after any cycle with ``run`` low, the
 scanner accumulates 2^``FRAMES_LOG2`` consecutive frames, beginning with the
 next frame that starts, and reads ``FRAMES_LOG2`` at the start of that first
 frame. A cycle with ``run`` low takes no sample and discards the frames
-accumulated so far and any peak pick in progress.
+accumulated so far and any peak pick in progress. A pass over is a move and
+discards the pair's frames in the same way.
+
+After a move that ends a scan, the next scan begins with one of the first
+five frames that start after the last frame of that scan, because the last
+frame's bins must leave the FFT and the peak pick must end first while frames
+keep starting. After a pass over it begins with the next frame that starts.
+THRESHOLD is read during the peak pick.
 
 Each stage sees a frame as 32 positions i = 0 to 31, in the order in which it
 receives them, and the first stage receives sample n at position n. The
@@ -486,7 +514,9 @@ DRAIN       1, then 0    on       on      bypass    after the fixed steps below
 ==========  ===========  =======  ======  ========  ==========================================
 
 * WARM releases the clamps in its first cycle and the tile reset in its
-  second, and pulses the seed load of every pair in its fourth.
+  second, and pulses the seed load of every pair in its fourth. The load
+  takes ``CTRL.SEED_SRC`` and the seeds as they stand in WARM's fifth cycle,
+  and the sections hold them from its eighth.
 * DRAIN selects the bypass in its first cycle, clamps in its second, asserts
   the tile reset in its third and drops ``tile_rail_en`` in its fourth, then
   goes to OFF.
@@ -502,16 +532,18 @@ DRAIN       1, then 0    on       on      bypass    after the fixed steps below
   therefore never taken for a new ramp. The tiles stay off until the board
   has removed the rail.
 * RESET lasts at least one cycle and WARM at least four, whatever the timer
-  fields hold. The tile reset is released in WARM's second cycle and the tile
-  adds a port register and 14 cycles of latency, so FILL_CYCLES below 18
-  selects the tile before its pipeline has filled.
+  fields hold. The tile reset reaches the tile in WARM's second cycle and the
+  sample presented then is dropped. The tile's 14 cycles include its port
+  register, so the first sample kept leaves the tile in WARM's 17th cycle.
+  FILL_CYCLES below 16 therefore selects the tile before its pipeline has
+  filled, and 15 loses one sample.
 * STATUS.TILES_ON is 1 exactly in ON.
 
 Ramp timeout
 ^^^^^^^^^^^^
 
 A rail that never comes good would hold RAMP until ``rst_n``, which also
-clears the bypass lines and the FFT of every pair. The sequencer therefore
+clears the bypass lines of every pair and restarts the scanner. The sequencer therefore
 ends RAMP after ``SEQ_TIMING.RAMP_TIMEOUT`` units of 4,096 ``clk`` cycles
 (5.12 us a unit, 1.31 ms at the default of 255). A value of 0 turns the
 timeout off, which gives the behaviour of release 1.1.
@@ -535,8 +567,8 @@ timeout off, which gives the behaviour of release 1.1.
   exactly one ``reg_clk`` edge sees it. The event starts in the cycle after
   the one in which the fault is detected. The ``reg_clk`` edge that samples
   it sets the FAULT bit, and ``irq`` follows one ``reg_clk`` cycle later.
-* The sequencer reads RESET_CYCLES, FILL_CYCLES and RAMP_TIMEOUT straight
-  from their register, so a written value acts from the cycle in which the
+* The sequencer reads POWER_REQ, RESET_CYCLES, FILL_CYCLES and RAMP_TIMEOUT
+  straight from their register, so a written value acts from the cycle in which the
   write is in the register.
 * A write of RAMP_TIMEOUT during RAMP acts from the next end of a unit. A
   value at or below the units already completed ends RAMP at the end of the
@@ -858,53 +890,16 @@ The exceptions in the constraints are:
   shows the rest met. This is no exception in the constraints that sign-off
   reads (``runs/top-route-4.rst``).
 
-Release 1.2
------------
+Releases
+--------
 
-Release 1.2 adds the ramp timeout to the top as a functional ECO of release
-1.1's layout. The repository holds one design: ``rtl/`` and the bench are
-release 1.2's, and the top's sign-off configuration,
-``signoff/nbic_top.toml``, signs off the shipped top with the top's limits,
-a ``[frozen]`` table against release 1.1's repaired top and goals of its
-own. Only the start database comes from release 1.1: ``make`` builds
-release 1.1's top in ``build/nbic_top`` from release 1.1's sources, which it
-recovers from the repository itself by applying the reverse patches of
-``start/`` to a copy of ``rtl/``, ``tb/`` and ``model/`` (``make
-start-src``), so that a clean checkout without history serves.
-``signoff/nbic_top_start.toml`` names that top for the extraction that its
-repair stage reads.
-
-* ``rtl/`` is synthesized stand-alone with the released top's settings and
-  proved equal to the RTL (``make equiv-eco``). This synthesis is the source
-  of the patch's cones.
-* ``flow/eco/cones.tcl`` takes from that synthesis the fan-in cones of the
-  new registers and of the sequencer's and ``irq_q``, whose next state the
-  patch rewrites. The read data takes its new fields at the flops' inputs
-  instead, since its cones would bring the whole read multiplexer.
-* ``flow/eco/patch.tcl`` joins them to the start, sweeps the dead start
-  logic, stitches the new flops into always-on chains of their clock, hangs
-  them on leaf nets of their clock's tree and places and repairs the new
-  cells inside the spine's group with every start cell locked and every
-  untouched start net held.
-* ``flow/eco/route.tcl`` routes in detail, and release 1.1's repair stage
-  then runs on sign-off's parasitics over every endpoint.
-* The ECO synthesis (``flow/eco/eco_synth.tcl``, ``make eco-synth``) is
-  release 1.1's synthesized netlist with the same cells added and the same
-  start cells removed as the patch applies to the layout, read from the
-  same patch description, with no scan, clock tree or repair cells; the
-  stage fails where its edits differ from the layout's patch record. It is
-  the netlist that the layout implements and ``files.synth`` of the
-  configuration, so sign-off's ``equiv`` compares the patched layout with
-  it. The equivalence checker proves it equal to ``rtl/`` (``make
-  equiv-eco-synth``), and the same proof against release 1.1's RTL ends not
-  equivalent (``make equiv-eco-synth-bad``); both run in ``make signoff``.
-  The stand-alone synthesis builds unchanged arithmetic in other ways (890
-  full adders against 881), so sign-off's ``equiv`` against it left every
-  register undecided (review E7).
-* The final patched layout, with scan held off, is also proved equal to
-  ``rtl/`` by the equivalence checker (``make equiv-layout-eco``).
-
-The record of the patch is ``runs/eco-2.rst``. The tile does not change.
+Release 1.2 adds the ramp timeout to the sequencer (`Ramp timeout`_), and
+release 1.3 lets the scanner pass over a pair without samples and keeps the
+seed table through ``rst_n`` alone (`Ingress scanner`_, `Clocks and
+resets`_). ``rtl/`` and the bench hold release 1.3, the tile is unchanged
+since release 1.1, and the top is laid out from ``rtl/`` by its own flow,
+as in release 1.1. Release 1.2's top was a functional ECO of release 1.1's
+layout instead (``runs/eco-2.rst``).
 
 RTL freeze
 ----------
