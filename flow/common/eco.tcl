@@ -92,8 +92,11 @@ foreach bterm [$block getBTerms] {
   set dbu [$block getDbUnitsPerMicron]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, 1.0), [[$block getDieArea] xMax] / double($dbu) - 1.0)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, 1.0), [[$block getDieArea] yMax] / double($dbu) - 1.0)}]
+  # Brackets of a bus port are left out of the new names, because the power
+  # analysis cannot match an escaped instance name to its parasitics.
+  set port_name [string map {[ _ ] {}} [$bterm getName]]
   set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
-    -buffer_name output_[$bterm getName] -net_name output_[$bterm getName]]
+    -buffer_name output_$port_name -net_name output_$port_name]
   if {[catch {$buffer getName} name]} {
     set name [get_name $buffer]
   }
