@@ -256,8 +256,9 @@ generated.
 =====================================  ===========  =====  ========
 chains                                 clock        flops  inverted
 =====================================  ===========  =====  ========
-``scan_aon[0]`` to ``scan_aon[2]``     ``clk``      1,582  no
-``scan_aon[3]``                        ``reg_clk``  713    yes
+``scan_aon[0]`` and ``scan_aon[1]``    ``clk``      1,592  no
+``scan_aon[2]``                        ``clk``      1,593  yes
+``scan_aon[3]``                        ``reg_clk``  727    yes
 ``scan_tile[k]``, k mod 4 from 0 to 2  ``clk``      2,128  no
 ``scan_tile[k]``, k mod 4 = 3          ``clk``      2,130  no
 =====================================  ===========  =====  ========

@@ -29,27 +29,27 @@ parameter override. Pair p is served by ``u_tile<p>``.
 Cell count
 ~~~~~~~~~~
 
-Synthesis gives 23,293 tile cells and 21,680 of the top's own. Placement,
+Synthesis gives 23,293 tile cells and 21,762 of the top's own. Placement,
 the clock tree and repair then add cells of their own. The table counts the
 final databases by the step that placed each cell (``make cell-growth``),
 taps apart: release 1.0 (tile-route-5 and top-route-18 in
-``runs/runs.csv``), release 1.1 (tile-route-6 and top-route-19) and release
-1.2, whose tile is release 1.1's and whose top is the ECO top-eco-2. The
-ECO's cells count as synthesis, since they are taken from it, and its
-repair buffers with the flow's.
+``runs/runs.csv``), release 1.1 (tile-route-6 and top-route-19), release
+1.2, whose top was the ECO top-eco-2, and release 1.3 (tile-route-6 and
+top-route-20). The ECO's cells count as synthesis, since they were taken
+from it, and its repair buffers with the flow's.
 
-==================  ===========  ===========  ===========  ===========  ===========
-kind                tile 1.0     tile 1.1     top 1.0      top 1.1      top 1.2
-==================  ===========  ===========  ===========  ===========  ===========
-from synthesis      23,143       23,258       21,668       21,668       21,906
-port buffers        178          178          267          268          268
-clock tree          409          280          438          343          343
-hold buffers        882          127          2,845        260          278
-repeaters           2            319          1,295        3,904        3,899
-timing repair       1,085        177          6,223        2,138        2,142
-placed cells        25,699       24,339       32,736       28,581       28,836
-taps                1,088        1,088        1,531        1,531        1,531
-==================  ===========  ===========  ===========  ===========  ===========
+==================  ===========  ===========  ===========  ===========  ===========  ===========
+kind                tile 1.0     tile 1.1     top 1.0      top 1.1      top 1.2      top 1.3
+==================  ===========  ===========  ===========  ===========  ===========  ===========
+from synthesis      23,143       23,258       21,668       21,668       21,906       21,750
+port buffers        178          178          267          268          268          280
+clock tree          409          280          438          343          343          325
+hold buffers        882          127          2,845        260          278          760
+repeaters           2            319          1,295        3,904        3,899        3,081
+timing repair       1,085        177          6,223        2,138        2,142        0
+placed cells        25,699       24,339       32,736       28,581       28,836       26,196
+taps                1,088        1,088        1,531        1,531        1,531        1,531
+==================  ===========  ===========  ===========  ===========  ===========  ===========
 
 In release 1.0 most hold buffers guarded short paths that the clock tree's
 skew left: in the tile the scan paths between registers of different
@@ -67,11 +67,11 @@ after placement add what the placed design needs
 (``runs/recovery-3.rst``). ``runs/eco-1.rst`` gives the hold margins,
 which are unchanged.
 
-The whole design holds 8 x 24,339 tile cells and 28,581 of the top's own,
-223,293 in all (release 1.0: 238,328), against the 220,000 that the
-architecture plans. Of the top's remaining repair cells, 2,463 stand in the
-edge channels, because repair cells outside the spine's cell group are kept
-out of the spine by legalizing (``runs/recovery-3.rst``).
+The whole design holds 8 x 24,339 tile cells and 26,196 of the top's own,
+220,908 in all (release 1.1: 223,293; release 1.0: 238,328), against the
+220,000 that the architecture plans. Repair cells outside the spine's cell
+group are kept out of the spine by legalizing, so they stand in the edge
+channels (``runs/recovery-3.rst``).
 
 Timing modes are ``func``, ``bypass`` (top only, tiles off and clamped),
 ``shift`` (scan shift at 100 MHz) and ``capture`` (at-speed capture, launch off
