@@ -41,3 +41,4 @@ top-trial-f,0487306+flow,nbic_top,global route,39.1,,0.0,0,,4391.7,27502,"top-ro
 top-route-19,1a7eeb5,nbic_top,repair stage,71.3,,4.7,0,0,4440.7,28581,"tile clock pins on a trunk of their own, always-on chains along the tree, no buffering inside global placement, a buffer at tile_rail_en; figures are sign-off's (runs/signoff-top-3.rst); 260 hold buffers; port registers within 16.7 ps of the mean; drop 1.04% VDD, 0.64% VSS, 0.56% VDD_TILE; 67.40 mW with the tiles; flat timing +49.6 ps setup at SS, +4.6 ps hold at FF in every mode"
 top-eco-1,a8be6f6,nbic_top_eco,repair stage,42.2,,4.6,0,0,,28837,"release 1.2's ramp timeout as an ECO of top-route-19: 364 cells added, 108 removed; placement's timing passes rebuilt the wires of 838 nets and the incremental route rerouted 1,314; sign-off electrical failed on max_length28270/A, 0.329 ns of slew against 0.32; frozen passed but for the except list; figures are partial sign-off runs' (runs/eco-2.rst)"
 top-eco-2,44d6877,nbic_top_eco,repair stage,48.5,,4.8,0,0,,28836,"start cells and untouched start nets held through the patch's placement and repair: 363 cells added, 108 removed, none moved or resized, 483 nets rerouted, no repair after the route; flat timing +36.2 ps setup at SS, +4.3 ps hold at FF in every mode; whole sign-off run in runs/signoff-top-eco-1.rst"
+top-route-20,b5240bb,nbic_top,repair stage,29.5,,6.6,0,0,4368.9,26196,"release 1.3 laid out from rtl/ by the top flow; route step now routes nets left without wires by buffer insertion, port buffers named without brackets; figures are sign-off's (runs/signoff-top-5.rst); 760 hold buffers; flat timing +20.3 ps setup at SS, +4.9 ps hold at FF; 67.10 mW with the tiles"

@@ -23,20 +23,20 @@ nbic_top,bench_pair_samples_per_cycle,1
 nbic_top,bench_sample_latency_cycles,16
 nbic_top,bench_workload_window_end_ns,7649
 nbic_top,bench_workload_window_start_ns,2649
-nbic_top,cell_area_um2,4471.18
+nbic_top,cell_area_um2,4368.85
 nbic_top,core_area_um2,81461.4
 nbic_top,die_area_um2,81461.4
 nbic_top,excepted_endpoints,232
 nbic_top,exceptions,15
-nbic_top,hold_slack_ns,0.00478
+nbic_top,hold_slack_ns,0.006647
 nbic_top,max_delays_ns,1.25
 nbic_top,multicycles,7
 nbic_top,period_ns,1.25
-nbic_top,power_mw,67.4329
-nbic_top,setup_slack_ns,0.048463
-nbic_top,synth_cells,21912
-nbic_top,timed_endpoints,58956
-nbic_top,wire_length_um,462934
+nbic_top,power_mw,67.0967
+nbic_top,setup_slack_ns,0.029529
+nbic_top,synth_cells,21754
+nbic_top,timed_endpoints,59056
+nbic_top,wire_length_um,410693
 nbic_top_start,bench_converge_d0_worst_residual_db,-53.2
 nbic_top_start,bench_converge_d31_worst_residual_db,-51.7
 nbic_top_start,bench_pair_samples_per_cycle,1
