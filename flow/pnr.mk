@@ -120,8 +120,7 @@ ECO_DIR := build/eco_parasitics
 ECO_MARGINS_tile := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=4
 ECO_MARGINS_top := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=-0.001
 
-# Sign-off's configuration of each design built here: release 1.1's top,
-# the start of release 1.2's ECO, has one of its own (flow/eco.mk).
+# Sign-off's configuration of each design built here.
 SIGNOFF_CONFIG_nbic_tile := signoff/nbic_tile.toml
 SIGNOFF_CONFIG_nbic_top := signoff/nbic_top.toml
 
