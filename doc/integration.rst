@@ -294,16 +294,12 @@ are set clears it.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.2 to ``build/handoff/``:
-the tile's in ``nbic_tile/`` and the patched top's in ``nbic_top_eco/``.
-They come from each level's final database, the one after the repair
-against sign-off's parasitics (``10_eco`` of the tile, ``13_eco_repair`` of
-the patched top). The patched top's layout, netlist, abstract, timing views
-and parasitics carry the module's name, ``nbic_top``, and its constraints
-and drop maps the name ``nbic_top_eco``. The target is a sequence of copies
-and view writers, and it builds what is missing first. ``make handoff-tile``
-and ``make handoff-top-eco`` write one level each, and ``make handoff-top``
-writes release 1.1's top to ``nbic_top/``.
+``make handoff`` writes the views of release 1.3 to ``build/handoff/``:
+the tile's in ``nbic_tile/`` and the top's in ``nbic_top/``. They come from
+each level's final database, ``10_eco``, the one after the repair against
+sign-off's parasitics. The target is a sequence of copies and view writers,
+and it builds what is missing first. ``make handoff-tile`` and
+``make handoff-top`` write one level each.
 
 ================  ================================================  ==============================================
 view              file                                              contents
@@ -349,16 +345,13 @@ timer and the setup and hold slack at every port equal those of the flow's
 SDC. It also fails on any file that the constraints read from outside the
 folder.
 
-The top's hand-off netlist is the ECO's final layout. The reference that
-it is proved against is the ECO synthesis (``build/nbic_top_eco/eco_synth.v``,
-``make eco-synth``): release 1.1's synthesized netlist with the patch's cells
-added and removed, without scan, clock tree or repair. Sign-off's ``equiv``
-compares the layout with it, and the equivalence checker proves it equal to
-``rtl/`` (``make equiv-eco-synth``). A chip flow that runs its own
-equivalence check of the top should take that netlist, or ``rtl/`` with
-scan held off, as the golden side; the stand-alone synthesis of ``rtl/``
-builds unchanged arithmetic in other ways and does not pair with the
-layout.
+The top's hand-off netlist is its final layout, built from the top's own
+synthesis of ``rtl/`` (``build/nbic_top/synth.v``, ``make synth``).
+Sign-off's ``equiv`` compares the layout with that netlist, and the
+equivalence checker proves the netlist equal to ``rtl/``, with the tiles as
+black boxes (``make equiv-top``). A chip flow that runs its own equivalence
+check of the top should take that netlist, or ``rtl/`` with scan held off,
+as the golden side.
 
 The chip integrates the top's views. The top's netlist instantiates
 ``nbic_tile``, so a netlist simulation or a flat timing run also reads the
@@ -519,11 +512,12 @@ Open items
 - The block's IR run feeds each bump site as a 20 um pad over the M9 lines
   below it. The chip's bump cell, its connection onto M9 and the drop outside
   the block have not been analysed.
-- Static drop, at the workload's power: the tile's final sign-off run
-  (release 1.1) gives 0.158% on ``VDD`` and 0.180% on ``VSS`` against its
-  share of 0.3%; the top's, 1.04% on ``VDD``, 0.64% on ``VSS`` and 0.56% on
-  ``VDD_TILE`` against 2.1%. The maps, drawn by ``make ir-maps`` from each
-  level's whole sign-off run, stand in the plan (section *Power grid*).
+- Static drop, at the workload's power, in release 1.3's release run
+  (``runs/release-5.rst``): the tile 0.158% on ``VDD`` and 0.180% on
+  ``VSS`` against its share of 0.3%; the top 0.92% on ``VDD``, 0.59% on
+  ``VSS`` and 0.56% on ``VDD_TILE`` against 2.1%. The maps, drawn by
+  ``make ir-maps`` from that run, stand in the plan (section *Power grid*)
+  and in each level's hand-off folder.
 - The scan chains are ordered along each level's clock tree after it is
   built, so a chip flow that builds the top's tree again must take the
   chain order from the final netlists, or order the chains again.

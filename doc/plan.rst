@@ -727,47 +727,37 @@ about 0.4% for the vias, M7 and the spine's M6 and M5, which the model
 leaves out and the sign-off run counts. Each bump goes to sign-off as feed
 points along its own net's M9 lines under the pad.
 
-The routed levels draw less than the estimate. In release 1.1 the tile's
-final sign-off run (tile-route-6, ``runs/signoff-tile-3.rst``) measures
-7.19 mW a tile at the workload (7.31 mW in release 1.0), and the top's
-(top-route-19, ``runs/signoff-top-3.rst``) 67.40 mW in all, with each tile
-counted at its own figure (68.76 mW in release 1.0). That run gives:
+The routed levels draw less than the estimate. Release 1.3's release run
+(``runs/release-5.rst``, commit f41239a) measures 7.19 mW a tile at the
+workload (tile-route-6) and 67.10 mW for the top (top-route-20), with each
+tile counted at its own figure. That run gives:
 
-==========  ======================  ==============================================  ================
-rail        drop at the workload    worst point                                     release 1.0
-==========  ======================  ==============================================  ================
-VDD_TILE    3.55 mV (0.56%)         inside tile 0                                   3.61 mV (0.57%)
-VSS         4.02 mV (0.64%)         ``clk`` leaf buffer in the spine                8.19 mV (1.30%)
-VDD         6.54 mV (1.04%)         west end of the spine, beside the clock roots   8.84 mV (1.40%)
-==========  ======================  ==============================================  ================
+==========  ======================  ==================================================
+rail        drop at the workload    worst point
+==========  ======================  ==================================================
+VDD_TILE    3.55 mV (0.56%)         inside tile 0, at (52.5, 52.0) um
+VSS         3.70 mV (0.59%)         ``clk`` leaf buffer in the spine, at
+                                    (199.2, 113.9) um
+VDD         5.80 mV (0.92%)         ``clk`` leaf buffer at the west end of the
+                                    spine, at (5.9, 96.9) um
+==========  ======================  ==================================================
 
-The worst ``VDD`` point lies at (1.0, 94.8) um, at the west end of the
-spine, among the root of ``reg_clk``'s tree and the input buffers of the
-register port, beside the delay stages at the root of ``clk``'s register
-tree; the worst ``VSS`` point at a ``clk`` leaf buffer at (199.3, 113.4) um
-in the spine. In release 1.0 both lay at a ``clk`` tree buffer at
-(284.9, 199.5) um in the channel along the north edge, where that tree's
-builder had put many of its buffers. An earlier layout (top-route-6)
-measured 0.83% on ``VDD`` and 0.61% on ``VSS`` with its worst points among
-hold buffers of the same channel. While the edge channels were fed by the
-M5 straps of the channels alone, the root buffer of the ``clk`` tree in the
-south channel saw 7.07% on ``VDD``, so the meshes and M7 now cover the edge
-channels too.
+The worst ``VDD`` point lies at the west end of the spine, within 20 um of
+the root of ``clk``'s register tree with its delay stages, a dozen of that
+tree's leaf buffers, leaf buffers of ``reg_clk`` and the input buffers of
+the register port.
+While the edge channels were fed by the M5 straps of the channels alone,
+the root buffer of the ``clk`` tree in the south channel saw 7.07% on
+``VDD``, so the meshes and M7 cover the edge channels too.
 
 The maps below show the static drop of each supply net at the workload,
 drawn by ``make ir-maps`` from the voltage that sign-off's ir check gives
 every supply pin. Each bin shows its worst pin, and each title names the
-sign-off run and the commit that made it. The tile's own grid drops
-0.99 mV (0.158%) on ``VDD`` and 1.13 mV (0.180%) on ``VSS`` in its final
-sign-off run (tile-route-6; 0.129% and 0.132% in release 1.0), within its
-share of 0.3%. With M5 straps at 5.4 um it dropped 1.91 mV (0.304%) at a
-clock leaf buffer, so the tile's M5 straps stand at 2.7 um. The top's three
-maps come from its whole sign-off run on top-route-19. Release 1.2's
-patched top (top-eco-2, ``runs/signoff-top-eco-1.rst``) draws 67.43 mW with
-the tiles and drops 6.58 mV (1.045%) on ``VDD``, 4.02 mV (0.638%) on
-``VSS`` and 3.55 mV (0.563%) on ``VDD_TILE``, at the same worst points; its
-maps are ``images/ir_nbic_top_eco_VDD.png``, ``_VSS.png`` and
-``_VDD_TILE.png`` and stand in its hand-off folder.
+sign-off run and the commit that made it; all five come from the release
+run. The tile's own grid drops 0.995 mV (0.158%) on ``VDD`` and 1.13 mV
+(0.180%) on ``VSS``, within its share of 0.3%. With M5 straps at 5.4 um it
+dropped 1.91 mV (0.304%) at a clock leaf buffer, so the tile's M5 straps
+stand at 2.7 um.
 
 .. figure:: images/ir_nbic_tile_VDD.png
    :width: 70%
