@@ -27,15 +27,16 @@ the tree outside the build and CI: `flow/eco.mk`, `flow/eco/`,
 `tools/hooks/eco/`, `start/`, `designs/nbic_top_start.json` and
 `signoff/nbic_top_start.toml`. They run at commit 1d8a80d.
 
-Release 1.3 is signed off by whole runs in the working tree at commit
-b5240bb, with only this README and the recorded figures uncommitted: SIGNOFF
-PASS for the tile (28 checks, `record` 20 of 20) and for the top (29 checks,
-figures recorded with `--record`), and the project's own checks passed on the
-final databases (`runs/signoff-top-5.rst`). No release run on a clean clone
-(`make signoff SIGNOFF_ARGS=--release`) has been made for release 1.3; the
-last one is release 1.2's (`runs/release-4.rst`). The figures below come from
-those runs: tile-route-6 (tile, DEF MD5 c347e933d664eec9831613f818a022fe)
-and top-route-20 (top, `build/nbic_top/10_eco`), in `runs/signoff.csv`.
+Release 1.3 is signed off at commit f41239a: one `make signoff
+SIGNOFF_ARGS=--release` on a clean clone of that commit, from an empty build
+folder, gave SIGNOFF PASS for the tile (28 checks, `record` 20 of 20) and for
+the top (30 checks, `record` 22 of 22) under the release bars, and the
+project's own checks passed 10 of 10 on the final databases
+(`runs/release-5.rst`). The power-cycle acceptance with routed delays at SS
+passed on the same layout after the run. The figures below come from that run:
+tile-route-6 (tile, DEF MD5 c347e933d664eec9831613f818a022fe) and top-route-20
+(top, DEF MD5 c0abb98137da96c95078b1ad860bdebc), and equal those recorded in
+`runs/signoff.csv`.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
@@ -55,7 +56,7 @@ and top-route-20 (top, `build/nbic_top/10_eco`), in `runs/signoff.csv`.
 | placed cells | 226,000 in all, about 220,000 planned | 24,339 | 26,196; 220,908 in all | `make cell-growth`, `doc/plan.rst` |
 | SLVT share | 35% | 10.2% | 4.3% | `make check-slvt` |
 | line and branch coverage | 90% | 97.0% and 95.3% | 98.8% and 97.3% | sign-off coverage |
-| mutants caught | 85% of drawn, 70% of control | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
+| mutants caught | 85% of drawn, 70% of control | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
 
 The limit of flat timing is the check's bar, 0 ps; the block's own runs
 carry the margins.
@@ -75,14 +76,15 @@ exception with its assertion (`runs/scan-1.rst`), the cell and power
 recovery of release 1.1 (`runs/recovery-1.rst` to `runs/recovery-4.rst`),
 the project's own checks on the final databases (scan shift with
 launch-off-shift capture, four-state reset check, flat timing, SLVT share,
-floorplan checks, power-cycle acceptance), hand-off views and IR maps of the
-tile and the top, and the integration notes (`doc/integration.rst`).
-`signoff/pending` is empty.
+floorplan checks, power-cycle acceptance), the release run of release 1.3
+(`runs/release-5.rst`), the hand-off views of the tile and the top built
+from that run's layouts with `make handoff-check handoff-check-bad` passing,
+the IR maps of both levels drawn from that run (`doc/plan.rst`, *Power
+grid*), and the integration notes (`doc/integration.rst`). `signoff/pending`
+is empty.
 
 Open:
 
-- No release run (`--release`, clean clone, empty build folder) was made
-  for release 1.3.
 - The bench does not check the exact 1,024th cycle of a pass over, nor that
   a pass over discards a pair's partial frames; it checks that silent pairs
   are passed over and that the other pairs are rescanned within three
@@ -97,15 +99,15 @@ Open:
   through a clock gate whose test enable is held, so the hand-off counts the
   port budgets from other registers than sign-off (`make clock-edges`,
   `doc/integration.rst`, *Open items*).
-- Mutants 6 and 21 of the top survive and cannot be seen at any port.
+- Mutant 21 of the top survives and cannot be seen at any port. The whole
+  run recorded at b5240bb (`runs/signoff-top-5.rst`) also counted mutant 6
+  as surviving; the release run proved its mutant 6 equivalent
+  (`runs/release-5.rst`).
 - The register tree of the top is delayed at its root by six buffer stages
   (`runs/recovery-2.rst`); the top's worst setup path, +29.5 ps, crosses
   from that later `reg_clk` into the sequencer.
-- Sign-off's `rtl` check rests 505 of the tile's compare points and 117 of
-  the top's 17,524 on random cycles rather than a proof.
-- The hand-off views, IR maps and `make handoff-check` were not rebuilt for
-  top-route-20 in this session; `make handoff` builds them.
-- CI took about 36 minutes at release 1.2, above the 20 aimed at.
+- Sign-off's `rtl` check rests 505 of the tile's 12,843 compare points and
+  64 of the top's 17,524 on random cycles rather than a proof.
 
 ## Using it
 
@@ -124,7 +126,7 @@ the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 | `make clock-edges` | registers with and without a rising clock edge in each mode at SS in OpenROAD's timer, for the tile and the top, in `build/clock_edges/` |
 | `make signoff` | the `signoff` runs of the tile and of the top, and the project's own checks on their final databases, with one summary; fails on any failure. `SIGNOFF_ARGS=--release` applies the release bars to both runs; `--record` belongs to a run of its own, since a release compares its figures with the record |
 | `make xcheck scan-tile scan-top flat-timing check-slvt acceptance` | the project's own checks on the tile and on the top |
-| `make acceptance-sdf` | the power-cycle acceptance with routed delays at SS, about 75 minutes, outside `make signoff` |
+| `make acceptance-sdf` | the power-cycle acceptance with routed delays at SS, about 45 minutes, outside `make signoff` |
 | `make cell-growth ir-maps` | cell counts by kind, and the IR maps from the sign-off runs |
 | `python3 flow/power_by_kind.py build/signoff/<design>/power/instances.tsv [nbic_tile]` | power of a level by kind of cell, from a sign-off run's instance table |
 
