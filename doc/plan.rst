@@ -745,19 +745,18 @@ VDD         5.80 mV (0.92%)         ``clk`` leaf buffer at the west end of the
 The worst ``VDD`` point lies at the west end of the spine, within 20 um of
 the root of ``clk``'s register tree with its delay stages, a dozen of that
 tree's leaf buffers, leaf buffers of ``reg_clk`` and the input buffers of
-the register port.
-While the edge channels were fed by the M5 straps of the channels alone,
-the root buffer of the ``clk`` tree in the south channel saw 7.07% on
-``VDD``, so the meshes and M7 cover the edge channels too.
+the register port. The meshes and M7 cover the edge channels too, since fed
+by their own M5 straps alone the south channel dropped past the top's share
+at the root buffer of the ``clk`` tree (``runs/top-route-2.rst``).
 
 The maps below show the static drop of each supply net at the workload,
 drawn by ``make ir-maps`` from the voltage that sign-off's ir check gives
 every supply pin. Each bin shows its worst pin, and each title names the
 sign-off run and the commit that made it; all five come from the release
 run. The tile's own grid drops 0.995 mV (0.158%) on ``VDD`` and 1.13 mV
-(0.180%) on ``VSS``, within its share of 0.3%. With M5 straps at 5.4 um it
-dropped 1.91 mV (0.304%) at a clock leaf buffer, so the tile's M5 straps
-stand at 2.7 um.
+(0.180%) on ``VSS``, within its share of 0.3%. Its M5 straps stand at
+2.7 um, since at 5.4 um the drop at a clock leaf buffer passed that share
+(``runs/signoff-tile-2.rst``).
 
 .. figure:: images/ir_nbic_tile_VDD.png
    :width: 70%
